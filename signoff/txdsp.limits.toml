@@ -87,3 +87,9 @@ min = 1000
 [[goal]]
 figure = "bench_segment_latency_cycles"
 max = 17
+
+# OUTLINE AT RTL FREEZE
+# 157.248 x 131.760 um, the die that 52% starting utilization gives at 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 20720

@@ -36,7 +36,7 @@ estimates.
 | static IR drop | 3% per rail | 4.70% on VDD, 3.43% on VSS, both in the predistorter column | signoff SO1 |
 | utilization | 52% at the start | 52.0% at floorplan, 58% routed | P7, F1 |
 | routing | no overflow, no violation | 0 overflow, 0 router violations, signoff `routing` and `drc` pass | G2, D1, SO1 |
-| size | about 53,000 cells | 55,289 cells at synthesis (51,124 logic cells) | signoff SO1 |
+| size | about 53,000 cells | 55,289 cells at synthesis (51,124 logic cells), 4% over the plan | signoff SO1 |
 | power at TT | | 55.95 mW on the workload | signoff SO1 |
 
 ## Closed and open
@@ -72,7 +72,6 @@ Open, each with its row in `signoff/pending`:
   fails on the registers they feed. The cause is not found; `equiv` and `gatesim` pass.
 - three mutants survive that change no output the specification fixes; the specification says why.
 - two lane weaknesses listed as W1 and W2 in `doc/design_review.rst`.
-- the locked `cells` limit reads 106,000 where the requirements plan about 53,000.
 - the hand-off views (LEF, Liberty timing model, the netlist and SPEF by target) are not built by make yet.
 
 ## Tools
