@@ -308,38 +308,70 @@ and the others are fixed in the RTL.
      - In scan mode the asynchronous clear of a lane write side follows scan data, because ``wr_clear`` is a scan flop.
      - low
      - In ``scan_mode`` the write-side clear comes from ``lane_rst_n_N`` directly.
-     - No run or check drives a lane reset in scan mode. ``make check-scan`` holds the lane resets high.
+     - ``test=lane_reset`` pulses each lane reset in ``scan_mode`` with the buffers empty and checks that no word is
+       counted and that the lanes relock after test mode. It cannot tell the clear from its port from the ``wr_clear``
+       path, because ``clk_core`` runs and ``scan_en`` is 0.
 
 
-Open weaknesses
----------------
+Weaknesses found later
+----------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 55 40
+   :widths: 5 37 35 23
 
    * - ref
      - weakness
+     - outcome
      - covered by
    * - W1
      - A lane whose clock stays stopped through its reset and restarts 16 to 20 or 34 to 38 words after the reset ends
-       can still lock one marker period away from the others. About 730 bits drain, about 100 of them wrong, before the
-       loss flag forces a relock. It was found in a lane-level simulation of the RTL outside the testbench, which
-       relocked correctly at the other restart times tried, in one-word steps from 0 to 40 words.
-     - No run covers it.
+       can lock one marker period away from the others. About 730 bits drain, about 100 of them wrong, before the loss
+       flag forces a relock.
+     - Fixed in the RTL after freeze. The write side of a stopped lane stays in reset until two edges of its own clock,
+       long after its read side is released and the reset drain has ended. The other lanes then waited at their next
+       marker, nobody popped, and the marker expiry, which counts pops of other lanes, never ran. When the restarted
+       lane's first word came four words or less before its own marker, all four heads were markers and the lanes
+       locked a period apart. The reset drain now lasts until the reset lane's first word after the reset reaches its
+       head. A lane-level simulation outside the testbench failed 517 of 2,952 restarts before the fix (each lane, 18
+       stop positions, restarts 0 to 40 words after the reset) and none after it, and the same fault after a core
+       reset and with ``lane_valid_N`` held low instead of a stopped clock is fixed with it.
+     - ``test=lane_restart``, restarts 0 to 40 words after the reset with the marker period coded into the lane data.
+       It failed at offsets 14 to 18 and 32 to 36 before the fix.
    * - W2
-     - Alignment tolerates about five words of skew between lanes, against 4.5 words in the budget, because a marker
-       that waits at a head expires after four words. The lane-level simulation aligned at 5.05 words and failed at 5.1.
-       The derived limit for sustained traffic is a lead of 6.59 words.
-     - ``test=lanes`` and ``test=lane_reset`` run at three words of skew only.
+     - The plan claimed alignment tolerates about five words of skew (5.05 words in a lane-level simulation).
+     - A marker expires after four pops of another lane, so alignment holds only under five words. The testbench aligns
+       at the first marker with 4.94 words, misses it from 4.95, and at 5.0 words the lanes never align. The budget of
+       4.5 words and the requirement of three hold, and the specification now states the limit.
+     - ``test=lane_skew`` at the budgeted 4.5 words, after power-on, a lane reset and a relock. It was first written at
+       5.0 words, where it failed, and the 4.94 and 4.95 word probes were run by hand with ``+skew_words``.
    * - W3
-     - In test mode ``scan_en`` and each lane reset carry one input budget for every clock they reach, and the timer
-       also pairs a lane clock's budget with ``clk_core`` registers. That gave 475 hold misses down to -225 ps in the
-       first sign-off run. Exceptions through the port do not help, because the timer does not honour ``-through`` on
-       an input port. The budgets must be split by the clock of the registers they feed.
-     - ``signoff slack`` in ``shift`` (run SO1), open.
+     - In test mode ``scan_en`` and each lane reset carried one input budget for every clock they reach, and the timer
+       paired a lane clock's budget with ``clk_core`` registers. That gave 475 hold misses down to -225 ps in the first
+       sign-off run. Exceptions through the port do not help, because the timer does not honour ``-through`` on an
+       input port.
+     - Each test input now has the one clock the tester launches it with, and the flow repairs test-mode hold with the
+       ``shift`` constraints loaded, one corner per session.
+     - ``signoff slack`` in ``shift``.
    * - W4
-     - The predistorter column reads 4.3 to 4.7% of static drop on VDD, against 2.4 to 3.0% beside it, although a bump
-       pair sits over each group (B4). The macros draw their current through their M4 pins and the M5 straps that
-       cross them, which points at the grid over the column. No run has tested that yet.
-     - ``signoff ir`` (run SO1), open.
+     - The predistorter column read 4.3 to 4.7% of static drop on VDD, against 2.4 to 3.0% beside it, although a bump
+       pair sits over each group (B4).
+     - Open, see the power grid section of the specification.
+     - ``signoff ir``.
+   * - W5
+     - With the W1 fix the other lanes keep discarding while a reset lane stays stopped, so DISCARD grows with the
+       stop, up to 218 words in the lane-level simulation and 198 in ``test=lane_restart``.
+     - Accepted. DISCARD counts words not used, and the specification bounds it for no stop length.
+     - ``test=lane_restart`` prints the counts.
+   * - W6
+     - A lane clock that stops without a reset for about 14 to 17 or 19 to 22 words (plus multiples of 18) can give one
+       to eight wrong rows after the first relock, because the markers kept at the lock error are matched against the
+       restarted lane's next marker. The lane-level simulation showed it in 432 of 2,952 cases, before and after the
+       W1 fix.
+     - Open, no fix tried. The loss flag forces a second relock, which counts in RELOCK.
+     - No run covers it.
+   * - W7
+     - A reset of one lane while another lane's clock is stopped without its own reset fails in 103 of 738 cases of the
+       lane-level simulation, unchanged by the W1 fix.
+     - Open, no fix tried.
+     - No run covers it.

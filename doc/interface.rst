@@ -128,18 +128,31 @@ Clocks and phase
 
 ``clk_cfg`` is internal. It rises on every second ``clk_core`` rising edge, at the end of each cycle in which
 ``cfg_phase`` is high, so the AXI signals are sampled on those ``clk_core`` edges. The testbench drives new AXI inputs
-just after such an edge and samples the outputs on the next one. ``cfg_phase`` toggles every cycle, and it is held low
-(no ``clk_cfg`` edges) only while both ``core_rst_n`` and ``cfg_rst_n`` are asserted.
+just after such an edge and samples the outputs on the next one. ``cfg_phase`` toggles every cycle. It is held low (no
+``clk_cfg`` edges) only while both ``core_rst_n`` and ``cfg_rst_n`` are asserted, from the first ``clk_core`` edge after
+the second of them falls. The divider restarts through a two-flop synchronizer of its own. Counting the first
+``clk_core`` edge after the first of the two ports rises as e0, ``cfg_phase`` rises at e2 and the first ``clk_cfg`` edge
+is e3. With ``scan_mode`` high ``clk_cfg`` rises on every ``clk_core`` edge, and ``cfg_phase`` still toggles.
 
 
 Resets at the ports
 -------------------
 
-Each reset asserts at once and releases through a two-flop synchronizer in its own clock. Counting the first edge of
-that clock after the port rises as e0, the synchronized reset is released at edge e1. For the core this makes cycle R,
-the first cycle out of reset, the cycle that starts at edge e1. The frame phase is 0 in cycle R, and a
-``merge_seg_start`` in cycle R starts a segment. The testbench does not rely on an exact edge count, and reads the frame
-phase from SEG_STATUS after a segment start.
+The core and configuration resets assert at once and release through a two-flop synchronizer in their own clock.
+Counting the first edge of that clock after the port rises as e0, the synchronized reset is released at edge e1. For
+the core this makes cycle R, the first cycle out of reset, the cycle that starts at edge e1. The frame phase is 0 in
+cycle R, and a ``merge_seg_start`` in cycle R starts a segment. The testbench does not rely on an exact edge count, and
+reads the frame phase from SEG_STATUS after a segment start. Most core registers reset synchronously, so the core
+outputs change at the first ``clk_core`` edge after ``core_rst_n`` falls.
+
+A lane reset does not assert at once. ``lane_rst_n_N`` is sampled by a two-flop synchronizer on ``clk_core``, and the
+core sees each change of the port at the second ``clk_core`` edge after it. In the cycle in which the core sees the
+assertion, all lanes lose alignment and the reservoir is flushed. At the end of that cycle the core resets lane N's
+read side and asserts its write-side clear, which clears the write side asynchronously, two to three ``clk_core``
+cycles after the port fell. A word that arrives before the clear is stored and then discarded by it. On release the
+clear falls one ``clk_core`` cycle after the core sees the port high, and the write side leaves reset at the second
+``lane_rclk_N`` edge after that. A lane reset must last at least two ``lane_rclk_N`` edges, which is far longer than
+the sampling needs. With ``scan_mode`` high the write side is cleared straight from the port instead.
 
 .. list-table::
    :header-rows: 1
@@ -148,16 +161,17 @@ phase from SEG_STATUS after a segment start.
    * - reset
      - seen at the ports
    * - core
-     - ``merge_valid`` and ``merge_sample`` go low. ``merge_seg_start`` is ignored. Lane words are not stored while the
-       write sides are cleared. AXI accesses to 0x0010 to 0x003C and to the three macro regions answer SLVERR. Other
-       registers answer normally and ``clk_cfg`` keeps running.
+     - ``merge_valid`` and ``merge_sample`` go low at the first ``clk_core`` edge. ``merge_seg_start`` is ignored. The
+       lane write sides are cleared at once and store no word. AXI accesses to 0x0010 to 0x003C and to the three macro
+       regions answer SLVERR. Other registers answer normally and ``clk_cfg`` keeps running.
    * - configuration
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` go low at once.
        They stay low until the reset has ended and the core has acknowledged the clear of the shadow set and COMMIT.
        Transfers in flight are abandoned without a response. The datapath and ``merge_*`` are not disturbed.
    * - lane N
-     - Lane N's words are not stored. All lanes lose alignment, lane bits are zero until the lanes are aligned again and
-       the reservoir has refilled, and the words of every lane popped meanwhile are counted in DISCARD.
+     - Once the write-side clear has asserted, lane N's words are not stored. All lanes lose alignment, lane bits are
+       zero until the lanes are aligned again and the reservoir has refilled, and the words of the other lanes popped
+       meanwhile are counted in DISCARD. The words held in lane N are cleared without being counted.
 
 
 Lanes
@@ -227,13 +241,18 @@ AXI4-Lite
 - AW and W are accepted together, with ``s_axi_awready`` and ``s_axi_wready`` high in the same cycle. A write is
   pending when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high.
 - When the slave is idle and a write and a read are pending in the same ``clk_cfg`` cycle, the write goes first.
+- Ready is high for exactly one ``clk_cfg`` cycle, the cycle after the idle slave has seen valid. A register access
+  raises ``s_axi_bvalid`` or ``s_axi_rvalid`` one ``clk_cfg`` cycle after its address handshake. A macro access or a
+  counter clear raises it once the core has answered. After the response handshake the slave is idle for one cycle, so
+  back-to-back register accesses take four ``clk_cfg`` cycles each.
 - ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until their ready.
 - OKAY is 2'b00 and SLVERR is 2'b10. A refused write changes nothing, and a refused read returns 0.
-- Every register is 32 bits wide. Writes to unused bits are ignored and unused bits read as 0.
+- Every register is 32 bits wide. Writes to unused bits are ignored and unused bits read as 0. PULSE_COEF is the one
+  register that is sign-extended on read.
 
 A transfer is refused with SLVERR when:
 
-- ``s_axi_wstrb`` is not 4'hF,
+- it is a write with ``s_axi_wstrb`` other than 4'hF,
 - the address has bits [1:0] other than 0, or lies outside the map below, or is a write to ID, STATUS, SEG_BITPOS or
   SEG_STATUS,
 - it writes a shadow register (CONTROL, PATTERN_LAST, PULSE_COEF, BFLY_TAP) or writes 1 to COMMIT while COMMIT is armed,
@@ -241,8 +260,17 @@ A transfer is refused with SLVERR when:
 - it addresses BFLY_TAP[f][k] with k not below ``BFLY_TAPS``,
 - it addresses 0x0010 to 0x003C or a macro region while the core is in reset, including a write to a pattern staging
   register,
-- it is a macro access still waiting for the core when a core reset starts (read data 0),
+- it is a macro access or a counter clear still waiting for the core when a core reset starts (read data 0),
 - it addresses PREDIST while the engine is not stopped.
+
+Addresses outside the map include 0x001C, 0x002C, 0x00C0 to 0x03FC, the BFLY_TAP slots from k = ``BFLY_TAPS`` on,
+and everything from 0x2000 up.
+
+The slave decides a refusal at the ``clk_cfg`` edge that ends the cycle after the address handshake, from the state
+at that edge (COMMIT armed, STATUS bit 3, core reset). For this purpose the core is in reset at every ``clk_cfg`` edge
+after the first ``clk_core`` edge that follows the fall of ``core_rst_n``, up to and including the edge that ends
+cycle R. While a macro access or counter clear waits for the core, the core stays in reset for the slave until the
+access has ended, so a waiting access that meets a core reset of any length ends with SLVERR.
 
 
 Register map
@@ -343,6 +371,12 @@ and COMMIT and core reset for the core registers. SEG_BITPOS and SEG_STATUS carr
 after core reset. The default pulse coefficients and the center spike are those of the specification (section
 Numbers). The macro contents have no reset and are unknown at power-up.
 
+Reads of CONTROL, PATTERN_LAST, PULSE_COEF and BFLY_TAP return the shadow set, not the settings in use, which change
+only when a segment loads a COMMIT. A BFLY_TAP read returns both parts as written, without sign extension, and bits 7:6
+read 0. COMMIT bit 1 is the readiness of the specification (section Segments and loading). It rises no earlier than 25
+``clk_core`` cycles after COMMIT is armed, and it falls in the cycle after a segment start takes the COMMIT, while bit
+0 stays 1 until the load has passed register 17.
+
 .. list-table:: STATUS (0x0010)
    :header-rows: 1
    :widths: 15 85
@@ -381,18 +415,22 @@ underrun cycle drains none. The testbench takes the frame phase of every cycle f
 position from SEG_BITPOS.
 
 DISCARD counts the words popped without being used: heads that are not markers while the lanes are unaligned, markers
-that waited too long, every head while a lane read side is in reset, and the data heads dropped at a relock. Markers
-popped together to align are not counted.
+that waited too long, every head of a lane out of reset from another lane's read-side reset until that lane's first word after the reset, and the data heads
+dropped at a relock. Markers popped together to align are not counted, nor are the words that a lane or core reset
+clears from a lane buffer.
 
 A write of any value to any counter address (0x0020, 0x0024, 0x0028, 0x0030 to 0x003C) clears all seven counters
-together and answers OKAY. Core reset also clears them.
+together and answers OKAY. Core reset also clears them. Every counter counts an event one ``clk_core`` cycle after it
+happens.
 
 
 Macro regions
 -------------
 
 Macro reads return the macro's word. The register file raises one request at a time, the unit that owns the macro makes
-the access in a cycle that it allows, and the response is held until the register file has seen it.
+the access in a cycle that it allows, and the response is held until the register file has seen it. The macro contents
+are not part of the shadow set. A write takes effect in its write cycle whether or not a COMMIT is armed, and a COMMIT
+does not order it against segments.
 
 - DIST_TABLE accesses are made only in the one cycle of each frame in which the shaper makes no lookup, so an access
   waits up to five cycles. A write replaces the entries of all three tables at that address.
@@ -426,10 +464,10 @@ Where requests meet
        whether the current pass of the loop sees the old or the new word is free.
    * - Write to the pattern macro while a COMMIT that selects the pattern is armed
      - Every write of part 3, to any word, drops the restart buffer and ``pattern_ready``, and the feed fetches words 0
-       and 1 again. A segment start that loads the COMMIT before the write cycle restarts with the old words. Later
-       starts load nothing until the refill is done, and the first start after it restarts with the new words. The
-       write cycle lies between the write handshake and ``s_axi_bvalid``, and the order against segment starts inside
-       that window is free.
+       and 1 again. Writes of parts 0 to 2 touch neither. A segment start in cycle n that takes the COMMIT in cycle
+       n+1, no later than the write cycle, restarts with the old words. Later starts load nothing until the refill is
+       done, and the first start after it restarts with the new words. The write cycle lies between the write
+       handshake and ``s_axi_bvalid``, and the order against segment starts inside that window is free.
    * - PATTERN_LAST written while the pattern is the running source
      - The running loop keeps its length. The feed takes PATTERN_LAST at each pattern restart, so the new length
        applies from the next segment that loads a COMMIT selecting the pattern.
@@ -450,6 +488,8 @@ Where requests meet
      - outcome
    * - Shadow write while COMMIT is armed
      - SLVERR, no change.
+   * - Shadow register read while COMMIT is armed or a load is in flight
+     - Returns the shadow value. The settings in use are not readable.
    * - COMMIT write while armed
      - Writing 1 answers SLVERR. Writing 0 answers OKAY at any time and has no effect.
    * - Shadow write as COMMIT clears
@@ -494,8 +534,8 @@ Where requests meet
    * - case
      - outcome
    * - AXI access during configuration reset
-     - No handshake. A transfer in flight gets no response. A macro write in flight may or may not have been made, and a
-       register write in flight is undone by the clear.
+     - No handshake. A transfer in flight gets no response. A macro write or counter clear in flight may or may not have
+       been made, and a register write in flight, a COMMIT write included, is undone by the clear.
    * - First AXI access after configuration reset
      - The port takes no transfer until the core has acknowledged the clear. With no load in flight the outputs are
        live again from the third ``clk_cfg`` edge after ``cfg_rst_n`` rises. The first transfer finds the shadow set at
@@ -514,12 +554,14 @@ Where requests meet
      - 0x0010 to 0x003C and the macro regions answer SLVERR (reads return 0), writes to the pattern staging registers
        included. ID, CONTROL, COMMIT, PATTERN_LAST and the coefficient and tap registers answer normally, and COMMIT can
        be armed.
-   * - Macro access waiting for the core when core reset asserts
-     - It ends with SLVERR and read data 0, unless the core had already completed it, and then it answers OKAY. A
-       refused access may or may not have been performed.
+   * - Macro access or counter clear waiting for the core when core reset asserts
+     - It ends with SLVERR and read data 0, unless the slave had already seen the core complete it, and then it answers
+       OKAY. A refused access may or may not have been performed. The counters are cleared by the core reset either
+       way.
    * - First AXI access after core reset
-     - An access accepted in the ``clk_cfg`` cycle in which the core leaves reset may be refused or served. Every later
-       access is served.
+     - An access to 0x0010 to 0x003C or a macro region whose refusal is decided at or before the ``clk_cfg`` edge that
+       ends cycle R is refused, and every later one is served. An access accepted in the ``clk_cfg`` cycle in which
+       the core leaves reset may therefore be refused or served.
    * - Core reset with a load in flight or COMMIT armed
      - The load is lost and the active set returns to defaults. COMMIT stays armed unless its clear had already reached
        the register file, which is free and shown by COMMIT bit 0. A segment start from cycle R+24 on can load an armed
@@ -530,14 +572,13 @@ Where requests meet
      - Not stored. After the write side leaves reset the first valid word is stored, and cycles before it are not
        losses.
    * - Lane reset in mid-traffic
-     - All lanes realign and the reservoir refills before draining starts again. While the reset lasts the heads of
-       every lane are popped, markers included, and counted in DISCARD. The pattern source is not affected. The
+     - All lanes realign and the reservoir refills before draining starts again. While the reset lasts, and until the reset lane's first
+       word after it, the heads of the other lanes are popped, markers included, and counted in DISCARD. The pattern source is not affected. The
        alignment lost to a lane reset does not count in RELOCK.
    * - Lane reset with the lane clock stopped
-     - If the lane clock stays stopped after the reset ends and restarts 16 to 20 or 34 to 38 words later, the lanes can
-       lock one marker period apart. About 730 lane bits then drain, about 100 of them wrong, before the loss flag
-       forces a relock, which counts in RELOCK. At the other restart times tried, in one-word steps from 0 to 40 words,
-       the lanes relock correctly.
+     - The other lanes keep popping their heads into DISCARD, markers included, until the reset lane's first word
+       after the restart reaches its head, and the lanes then align at the next marker that all four show. The stop
+       costs DISCARD counts, about three per word time, and no RELOCK or wrong data.
 
 
 Test ports
@@ -546,4 +587,5 @@ Test ports
 In the ``func`` mode ``scan_en`` and ``scan_mode`` are low. With ``scan_mode`` high every synchronized reset follows its
 port, the lane write sides are cleared straight from ``lane_rst_n_N``, the divider is not reset and ``clk_cfg`` equals
 ``clk_core``. ``scan_en`` shifts the 12 chains and opens every clock gate but the ``clk_cfg`` gate. Scan shift runs
-at 5 ns on every clock.
+at 5 ns on every clock. Chains 0 to 3 hold the flops of ``lane_rclk_0`` to ``lane_rclk_3`` in that order, and chains 4
+to 11 hold the ``clk_core`` and ``clk_cfg`` flops. Flops with an asynchronous reset are in no chain.

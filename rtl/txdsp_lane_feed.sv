@@ -54,6 +54,17 @@ module txdsp_lane_feed (
     end
   end
 
+  // RESTART WAIT
+  // The reset drain is held until the reset lane's first word reaches its head. A lane whose
+  // clock is stopped leaves write-side reset only after two edges of its own clock, and until
+  // then the other lanes would wait at a marker that it has already missed.
+
+  logic [3:0] restart_wait;
+
+  always_ff @(posedge clk_core) begin
+    restart_wait <= ~rd_rst_n | (restart_wait & ~head_valid);
+  end
+
   // HEAD CONDITIONS
 
   logic [3:0] present;
@@ -68,7 +79,7 @@ module txdsp_lane_feed (
   assign present = head_valid & lane_rst_core_n;
   assign marker_held = present & head_marker;
   assign lane_reset_seen = !(&lane_rst_core_n);
-  assign reset_drain = lane_reset_seen || !(&rd_rst_n);
+  assign reset_drain = lane_reset_seen || !(&rd_rst_n) || |(restart_wait & ~head_valid);
   assign all_present = &present;
   assign all_marker = &marker_held;
   assign any_marker = |head_marker;
@@ -129,8 +140,8 @@ module txdsp_lane_feed (
   assign lock_error = aligned_q && all_present && (marker_slot ? !(all_marker && !any_loss) : (room && (any_marker || any_loss)));
   assign flush = lock_error || lane_reset_seen;
 
-  // While a read side is in reset every word is dropped, markers too, so no lane waits at a
-  // marker that the reset lane may never see.
+  // From a read-side reset until the reset lane shows its first word, every word is dropped,
+  // markers too, so no lane waits at a marker that the reset lane may never see.
   always_comb begin
     if (aligned_q) begin
       discard = lock_error ? present & ~head_marker : 4'h0;

@@ -2,7 +2,7 @@
 
 module txdsp_tb;
 
-  localparam int MAX_CYCLES = 1 << 16;
+  localparam int MAX_CYCLES = 1 << 17;
   localparam int WATCHDOG_CYCLES = MAX_CYCLES - 1024;
   localparam int AXI_TIMEOUT = 400;                   // clk_cfg cycles
   localparam logic [39:0] ALIGN_MARKER = 40'hC3_5A_96_0F_E1;
@@ -152,11 +152,19 @@ module txdsp_tb;
   real lane_period [4];
   real lane_offset [4] = '{6.0, 1.3, 10.2, 5.2};
   real lane_ppm [4] = '{0.0, -60.0, 60.0, 30.0};
+  real skew_words = 4.5;                  // lane 3 behind lane 0 in test=lane_skew
 
   initial begin
+    string name;
     void'($value$plusargs("period_ns=%f", core_period));
     for (int lane = 0; lane < 4; lane++)
       lane_period[lane] = NOMINAL_LANE_NS * (core_period / NOMINAL_CORE_NS) * (1.0 + lane_ppm[lane] * 1.0e-6);
+
+    // test=lane_skew: lane 3 takes the phase of lane 0 plus the fraction of the skew, lane_skew the whole words
+    if ($value$plusargs("test=%s", name) && name == "lane_skew") begin
+      void'($value$plusargs("skew_words=%f", skew_words));
+      lane_offset[3] = lane_offset[0] + (skew_words - $floor(skew_words)) * lane_period[3];
+    end
     clocks_ready = 1;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
@@ -168,13 +176,15 @@ module txdsp_tb;
   int  lane_edges [4] = '{0, 0, 0, 0};
   int  lane_up_slot [4] = '{32'h7fff_ffff, 32'h7fff_ffff, 32'h7fff_ffff, 32'h7fff_ffff};
   bit  lane_stopped [4] = '{0, 0, 0, 0};
+  int  lane_halt_slot [4] = '{32'h7fff_ffff, 32'h7fff_ffff, 32'h7fff_ffff, 32'h7fff_ffff};   // no edge from this slot on
+  int  lane_sent [4] = '{0, 0, 0, 0};               // edges with lane_valid high
   int  lane_drop_slot [4] = '{-1, -1, -1, -1};      // slot sent without lane_valid
   int  lane_swap_slot [4] = '{-1, -1, -1, -1};      // slot sent with lane_swap_word in its place
   logic [39:0] lane_swap_word [4];
 
   function automatic logic [39:0] lane_word(int lane, int slot);
     int position = slot % 18;
-    return position == 0 ? ALIGN_MARKER : lane_words[17*lane + position - 1];
+    return position == 0 ? ALIGN_MARKER : lane_data_word(lane, slot / 18, position);
   endfunction
 
   function automatic int lane_slot(int lane);
@@ -194,7 +204,10 @@ module txdsp_tb;
         lane_data[lane] = !lane_valid[lane] ? ALIGN_MARKER
                         : lane_slot(lane) == lane_swap_slot[lane] ? lane_swap_word[lane] : lane_word(lane, lane_slot(lane));
         #(lane_period[lane] / 2.0);
-        if (!lane_stopped[lane]) lane_rclk[lane] = 1;
+        if (!lane_stopped[lane] && lane_slot(lane) < lane_halt_slot[lane]) begin
+          lane_rclk[lane] = 1;
+          if (lane_valid[lane]) lane_sent[lane]++;
+        end
         #(lane_period[lane] / 2.0);
         lane_rclk[lane] = 0;
         lane_edges[lane]++;
@@ -206,6 +219,29 @@ module txdsp_tb;
   function automatic void lanes_up(int slot);
     for (int lane = 0; lane < 4; lane++) lane_up_slot[lane] = slot;
     lanes_running = 1;
+  endfunction
+
+  function automatic int latest_slot();
+    int slot = lane_slot(0);
+    for (int lane = 1; lane < 4; lane++) if (lane_slot(lane) < slot) slot = lane_slot(lane);
+    return slot;
+  endfunction
+
+  function automatic int earliest_slot();
+    int slot = lane_slot(0);
+    for (int lane = 1; lane < 4; lane++) if (lane_slot(lane) > slot) slot = lane_slot(lane);
+    return slot;
+  endfunction
+
+  // Slot of the latest lane in every cycle. A drain starts a few words after the latest lane has sent row 2 of the
+  // marker period at which the lanes aligned, so this gives that period.
+  int slot_trail [MAX_CYCLES];
+
+  always @(posedge clk_core) if (cycle < MAX_CYCLES) slot_trail[cycle] <= latest_slot();
+
+  function automatic int aligned_period(int drain_start);
+    int slot = drain_start >= 0 && drain_start < MAX_CYCLES ? slot_trail[drain_start] : 0;
+    return slot < 0 ? 0 : (slot + 5) / 18;
   endfunction
 
   // OUTPUT RECORD AND MONITORS
@@ -480,16 +516,17 @@ module txdsp_tb;
             if (lane_kind[lane] == LANE_STREAM) error($sformatf("segment at %0d: the lanes stopped draining", bus_start));
           end else if (!lanes_running || (!bus_may_start_drain && lane_kind[lane] != LANE_STREAM)) begin
             error($sformatf("segment at %0d: draining, not expected", bus_start));
-          end else if (lane_kind[lane] == LANE_STREAM) begin
-            if (64'(bitpos) != drain_position(bus_start + 2, lane_start[lane]))
+          end else if (lane_kind[lane] != LANE_STREAM || 64'(bitpos) != drain_position(bus_start + 2, lane_start[lane])) begin
+            if (lane_kind[lane] == LANE_STREAM)
               error($sformatf("segment at %0d: SEG_BITPOS %0d, expected %0d", bus_start, bitpos,
                               drain_position(bus_start + 2, lane_start[lane])));
-          end else if (int'(bitpos) < 12 * phase || (int'(bitpos) - 12 * phase) % 52 != 0) begin
-            error($sformatf("segment at %0d: SEG_BITPOS %0d does not fit frame phase %0d", bus_start, bitpos, phase));
-          end else begin
-            // a new drain: it started in the phase-0 cycle that gives this position
-            lane = bus_start + 2 - 5 * ((int'(bitpos) - 12 * phase) / 52) - phase;
-            record_lanes(lane, LANE_STREAM, lane);
+            if (int'(bitpos) < 12 * phase || (int'(bitpos) - 12 * phase) % 52 != 0) begin
+              error($sformatf("segment at %0d: SEG_BITPOS %0d does not fit frame phase %0d", bus_start, bitpos, phase));
+            end else begin
+              // A new drain, or a restart that the model then follows, from the phase-0 cycle that gives this position.
+              lane = bus_start + 2 - 5 * ((int'(bitpos) - 12 * phase) / 52) - phase;
+              record_lanes(lane, LANE_STREAM, lane, aligned_period(lane));
+            end
           end
         end
         default: ;
@@ -764,12 +801,48 @@ module txdsp_tb;
     $display("segments measured %0d, output words %0d over %0d cycles", latency_count, words, last - first + 1);
   endfunction
 
+  // STRETCH SUMMARY
+
+  // Output differences per stretch of a run, each stretch from its start to the next one.
+  int    window_from [64];
+  int    window_mark [64];                // the first difference is given from this cycle
+  int    window_tag [64];
+  int    window_count = 0;
+  string window_name = "stretch";
+
+  function automatic void report_windows(int last);
+    string failed = "";
+    for (int w = 0; w < window_count; w++) begin
+      int to = w + 1 < window_count ? window_from[w+1] - 1 : last;
+      int cycles = 0;
+      int bits = 0;
+      int first = -1;
+      for (int c = window_from[w]; c <= to; c++) begin
+        if (dont_care[c]) continue;
+        if (seen_valid[c] !== expect_valid[c] || (!expect_valid[c] && seen_sample[c] !== '0)
+            || (expect_valid[c] && expect_known[c] && seen_sample[c] !== expect_sample[c])) begin
+          cycles++;
+          if (first < 0) first = c;
+          if (expect_valid[c] && expect_known[c]) bits += $countones(seen_sample[c] ^ expect_sample[c]);
+        end
+      end
+      if (cycles > 0) begin
+        $display("%s %0d: %0d cycles differ, the first %0d cycles after cycle %0d (%h, expected %h), %0d sample bits wrong",
+                 window_name, window_tag[w], cycles, first - window_mark[w], window_mark[w], seen_sample[first],
+                 expect_sample[first], bits);
+        failed = {failed, $sformatf(" %0d", window_tag[w])};
+      end
+    end
+    $display("%s with output differences:%s", window_name, failed.len() > 0 ? failed : " none");
+  endfunction
+
   `include "txdsp_tb_runs.svh"
 
   // Note that the results are checked in one place only, because Verilator inlines every call of a function.
   task automatic finish_run();
     if (result_last < 0) result_last = cycle - 1;
     check_outputs(result_last, result_latency);
+    if (window_count > 0) report_windows(result_last);
     if (case_lines > 0) check_case_vectors();
     if (result_figures) print_figures(figure_from, figure_to);
     if (errors == 0) $display("BENCH PASS");
@@ -796,6 +869,8 @@ module txdsp_tb;
       "cfg_reset": run_cfg_reset();
       "lane_reset": run_lane_reset();
       "lane_errors": run_lane_errors();
+      "lane_restart": run_lane_restart();
+      "lane_skew": run_lane_skew();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -71,9 +71,12 @@
   bit          phase_known [16];
   int          core_count = 0;
 
-  int          lane_from [64];
-  int          lane_kind [64];
-  int          lane_start [64];
+  localparam int LANE_RECORDS = 256;
+
+  int          lane_from [LANE_RECORDS];
+  int          lane_kind [LANE_RECORDS];
+  int          lane_start [LANE_RECORDS];
+  int          lane_base [LANE_RECORDS];  // marker period of stream row 0
   int          lane_count = 0;
 
   int          write_cycle [4096];
@@ -83,6 +86,7 @@
   int          write_count = 0;
 
   logic [39:0] lane_words [68];           // word r of lane L at 17*L + r
+  bit          period_stamp = 0;          // data words carry their marker period
 
   function automatic void record_load(int start, config_t cfg);
     load_start[load_count] = start;
@@ -98,14 +102,19 @@
     write_count++;
   endfunction
 
-  function automatic void record_lanes(int from, int kind, int start);
+  function automatic void record_lanes(int from, int kind, int start, int base = 0);
     if (lane_count > 0 && from < lane_from[lane_count-1]) begin
       error($sformatf("lane record out of order at cycle %0d", from));
+      return;
+    end
+    if (lane_count == LANE_RECORDS) begin
+      error("lane record full");
       return;
     end
     lane_from[lane_count] = from;
     lane_kind[lane_count] = kind;
     lane_start[lane_count] = start;
+    lane_base[lane_count] = base;
     lane_count++;
   endfunction
 
@@ -136,13 +145,20 @@
     return 64'(52 * (k / 5) + 12 * (k % 5));
   endfunction
 
-  function automatic logic [11:0] lane_stream_bits(longint position, int count);
+  // Data word at a position (1 to 17) of a marker period. A stamped word never becomes the marker.
+  function automatic logic [39:0] lane_data_word(int lane, int period, int position);
+    logic [39:0] word = lane_words[17*lane + position - 1];
+    logic [39:0] stamped = word ^ (40'(period) * 40'h9E_3779_B97F);
+    return period_stamp && stamped != ALIGN_MARKER ? stamped : word;
+  endfunction
+
+  function automatic logic [11:0] lane_stream_bits(longint position, int count, int base);
     logic [11:0] bits = '0;
     for (int i = 0; i < count; i++) begin
       longint index = position + i;
-      int row = int'((index / 160) % 17);
+      int row = int'(index / 160);
       int bit_in_row = int'(index % 160);
-      bits[i] = lane_words[17*(bit_in_row/40) + row][bit_in_row % 40];
+      bits[i] = lane_data_word(bit_in_row / 40, base + row / 17, row % 17 + 1)[bit_in_row % 40];
     end
     return bits;
   endfunction
@@ -227,7 +243,7 @@
       LANE_STREAM: begin
         if (t < lane_start[state.lane_index]) return '0;
         if (modulo5(t - lane_start[state.lane_index]) != phase) state.taint_until = t + 12;
-        return lane_stream_bits(drain_position(t, lane_start[state.lane_index]), count);
+        return lane_stream_bits(drain_position(t, lane_start[state.lane_index]), count, lane_base[state.lane_index]);
       end
       default: begin
         state.taint_until = t + 12;

@@ -958,6 +958,40 @@
     check_relock($sformatf("lane %0d reset", lane), 1);
   endtask
 
+  // A lane reset in test mode, where the write side is cleared straight from its port. All lane clocks first halt
+  // after one slot, so every buffer is empty, and the lane under test has then stored about 5 words beyond a multiple
+  // of 16 since power-on. A write pointer left uncleared would show those words to the reset read side, which would
+  // pop and count them.
+  task automatic test_mode_lane_reset(int lane);
+    logic [31:0] status;
+    int halt = earliest_slot() + 2;
+    halt += ((5 - lane_sent[lane] - (halt - lane_slot(lane))) % 16 + 16) % 16;
+    for (int other = 0; other < 4; other++) lane_halt_slot[other] = halt;
+    record_lanes(cycle, LANE_UNKNOWN, 0);
+    while (latest_slot() <= halt) next_cycle();
+    wait_cycles(100);
+    $display("lane %0d reset in test mode after %0d words, %0d beyond a multiple of 16", lane, lane_sent[lane],
+             lane_sent[lane] % 16);
+    write_reg(REG_RELOCK, 0);
+
+    next_cycle();
+    scan_mode = 1;
+    wait_cycles(2);
+    lane_rst_n[lane] = 0;
+    record_lanes(cycle + 8, LANE_ZERO, 0);
+    wait_cycles(8);
+    lane_rst_n[lane] = 1;
+    wait_cycles(8);
+    scan_mode = 0;
+
+    read_reg(REG_STATUS, status);
+    if (status[2:1] !== 2'b00) error($sformatf("STATUS %h after lane %0d reset in test mode", status, lane));
+    check_reg(REG_DISCARD, 0);
+    write_reg(REG_RELOCK, 0);
+    for (int other = 0; other < 4; other++) lane_halt_slot[other] = 32'h7fff_ffff;
+    check_relock($sformatf("lane %0d reset in test mode", lane), 1);
+  endtask
+
   task automatic run_lane_reset();
     config_t cfg;
     int start;
@@ -967,6 +1001,7 @@
     cfg.run = 1;
     apply_config(cfg, start);
     wait_cycles(150);
+    for (int lane = 0; lane < 4; lane++) test_mode_lane_reset(lane);
     for (int lane = 0; lane < 4; lane++) lane_reset(lane, 7);
 
     // a short pulse
@@ -1118,5 +1153,101 @@
     apply_config(cfg, start);
     wait_cycles(40);
     test_mode_core_reset();
+    result_latency = 1;
+  endtask
+
+  // LANE CLOCK STOPPED THROUGH ITS RESET
+
+  // Lane 2 stops its clock as its reset asserts, four words before a marker, and restarts it 0 to 40 words after the
+  // reset ends. Data words carry their marker period, so a lane that locks one period away from the others gives
+  // wrong bits.
+  localparam int RESTART_LANE = 2;
+
+  task automatic run_lane_restart();
+    config_t cfg;
+    logic [31:0] counts [7];
+    int start;
+    period_stamp = 1;
+    window_name = "restart offset";
+    setup(1, 16);
+    cfg = shadow;
+    cfg.run = 1;
+    apply_config(cfg, start);
+    wait_cycles(150);
+    for (int offset = 0; offset <= 40; offset++) begin
+      wait_slot(RESTART_LANE, 14);
+      next_cycle();
+      lane_stopped[RESTART_LANE] = 1;
+      lane_rst_n[RESTART_LANE] = 0;
+      window_from[window_count] = cycle + 16;
+      record_lanes(cycle, LANE_UNKNOWN, 0);
+      record_lanes(cycle + 8, LANE_ZERO, 0);
+      wait_ns(2.0 * lane_period[RESTART_LANE]);
+      lane_rst_n[RESTART_LANE] = 1;
+      wait_ns(offset * lane_period[RESTART_LANE]);
+      lane_stopped[RESTART_LANE] = 0;
+      window_mark[window_count] = cycle;
+      window_tag[window_count] = offset;
+      window_count++;
+
+      // Lane bits stay zero until the new drain. The counters are shown, not checked, once a relock forced by a
+      // loss flag would have come.
+      wait_aligned();
+      probe_segment();
+      wait_cycles(100);
+      for (int i = 0; i < 7; i++) read_reg(i < 3 ? REG_RELOCK + 16'(4 * i) : REG_LOSS + 16'(4 * (i - 3)), counts[i]);
+      $display("restart offset %0d: RELOCK %0d UNDERRUN %0d DISCARD %0d LOSS %0d %0d %0d %0d", offset, counts[0],
+               counts[1], counts[2], counts[3], counts[4], counts[5], counts[6]);
+
+      // the drain then runs on without a break
+      write_reg(REG_RELOCK, 0);
+      wait_cycles(120);
+      probe_segment();
+      check_counters(0, 0, 0, 0);
+    end
+
+    cfg.run = 0;
+    apply_config(cfg, start);
+    wait_cycles(40);
+    result_latency = 1;
+  endtask
+
+  // SKEW AT THE BUDGET
+
+  // Lane 3 trails lane 0 by 4.5 words, the budgeted skew with wander, or by +skew_words. The lanes must align at the first
+  // marker that all of them present at power-on, after a lane reset and after a relock.
+  task automatic run_lane_skew();
+    config_t cfg;
+    int start;
+    int slot;
+    lane_skew[3] = int'($floor(skew_words));
+    $display("lane 3 trails lane 0 by %0.3f words", skew_words);
+    setup(1, 16);
+    cfg = shadow;
+    cfg.run = 1;
+    apply_config(cfg, start);
+    check_segment(start, 1);
+    wait_cycles(300);
+
+    lane_reset(0, 7);
+    lane_reset(3, 7);
+
+    // a word of lane 0 left out: the loss relocks the aligned lanes
+    slot = slot_ahead(6);
+    lane_drop_slot[0] = slot;
+    record_lanes(cycle, LANE_UNKNOWN, 0);
+    check_after_error("a lost word", slot, 1, -1, '{1, 0, 0, 0}, 0);
+
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(odd_gap(60, 150));
+      if (i % 2 == 0) random_taps(cfg, 16, 4);
+      else random_coefs(cfg);
+      apply_config(cfg, start);
+    end
+    wait_cycles(150);
+    cfg.run = 0;
+    apply_config(cfg, start);
+    wait_cycles(40);
+    check_counters(0, 0, 0, 0);
     result_latency = 1;
   endtask
