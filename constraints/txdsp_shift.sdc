@@ -67,24 +67,18 @@ set_output_delay {*}$outside -max $half_shift [get_ports {s_axi_awready s_axi_wr
 set_output_delay {*}$outside -min 0.0 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp*
   s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
 
-# scan_en reaches the flops of every clock, and in test a lane reset clears its own lane's write
-# side as well as the core's view of the lane.
-foreach clock {clk_core lane_rclk_0 lane_rclk_1 lane_rclk_2 lane_rclk_3} {
-  set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max $half_shift -add_delay [get_ports scan_en]
-  set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
-}
-foreach lane {0 1 2 3} {
-  foreach clock [list clk_core lane_rclk_$lane] {
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max $half_shift -add_delay [get_ports lane_rst_n_$lane]
-    set_input_delay {*}$outside -min 0.0 -add_delay [get_ports lane_rst_n_$lane]
-  }
-}
+# The tester launches scan_en and the lane resets with clk_core, and drives every clock port from
+# the same test clock, edges aligned at the ports. They reach registers of every clock, so each
+# keeps that one reference, and the lane registers see them from clk_core's later insertion.
+set outside [at_mean_arrival clk_core]
+set test_controls [get_ports {scan_en lane_rst_n_0 lane_rst_n_1 lane_rst_n_2 lane_rst_n_3}]
+set_input_delay {*}$outside -max $half_shift $test_controls
+set_input_delay {*}$outside -min 0.0 $test_controls
 
 # CROSSINGS
-# The lane clocks stay asynchronous to clk_core in test, so the functional bounds hold here too.
-# Every bound is 600 ps of data path, clock latency left out, and none has a hold check.
+# The tester captures with one clock at a time, so no test edge launches and captures across a
+# crossing, and the functional bounds hold here too. Every bound is 600 ps of data path, clock
+# latency left out, and none has a hold check.
 set crossing_limit 600.0
 
 foreach lane {0 1 2 3} {

@@ -218,8 +218,10 @@ when it equals ``40'hC3_5A_96_0F_E1``.
   marker reached the head. It is then popped and counted in DISCARD, even in a cycle in which all four heads are
   markers. Without this, a lane that missed a marker (a lane reset, a stopped lane clock, a marker left out by the PCS)
   would lock one marker period away from the others.
-- While the read side of any lane is in reset, every present head is popped and counted, markers included, so that no
-  lane waits at a marker that the reset lane will never show.
+- From the read-side reset of any lane, by a lane or core reset, until that lane's first word after the reset reaches
+  its head, every present head is popped and counted, markers included, so that no lane waits at a marker that the
+  reset lane will never show. A lane whose clock is stopped leaves write-side reset only after two edges of its own
+  clock, which can be long after its read side is released.
 - While aligned, when all four lanes have a head word and a row slot is free, one word is popped from each lane and the
   row is appended (row bit 40L + i is bit i of lane L). After 17 rows, the four heads must be markers, and they are
   popped together.
@@ -228,9 +230,10 @@ when it equals ``40'hC3_5A_96_0F_E1``.
   counted, and marker heads are kept.
 - A lane reset drops alignment and flushes the reservoir in the same way, without counting a relock.
 
-Alignment uses the first marker that all four lanes present. Because of the marker expiry it tolerates about five words
-of skew between lanes (5.05 words in the lane-level simulation), against 4.5 words in the budget. With three words of
-skew no word is lost in a budgeted case.
+Alignment uses the first marker that all four lanes present. Because a marker expires after four pops of another lane,
+alignment holds only for skew under five words, against 4.5 words in the budget. The testbench aligns at the first
+marker with 4.94 words and misses it from 4.95 words, and at 5.0 words the lanes never align. With three words of skew
+no word is lost in a budgeted case.
 
 
 Bit sources and shaper
@@ -556,8 +559,8 @@ given in the ports and registers document. In ``scan_mode`` each synchronized re
   cycle later the core resets that lane's read side through ``rd_rst_n[N]`` and asserts ``wr_clear[N]``. This
   ``clk_core`` flop clears the lane's write pointer and its read-pointer synchronizer asynchronously, even with the lane
   clock stopped, and is released into ``lane_rclk_N`` through a reset synchronizer. In ``scan_mode`` the write side is
-  cleared straight from ``lane_rst_n_N`` instead. While any read side is in reset, every present head is popped and
-  counted in DISCARD. A row needs all four lanes, so all lanes relock, and draining stops until they are aligned again.
+  cleared straight from ``lane_rst_n_N`` instead. From then until the lane's first word after the reset reaches its head,
+  every present head is popped and counted in DISCARD, also while the lane clock stays stopped after the reset. A row needs all four lanes, so all lanes relock, and draining stops until they are aligned again.
 - The divider flop is held at 0 only while both ``core_rst_n`` and ``cfg_rst_n`` are asserted, through its own
   ``clk_core`` synchronizer. Power-up gives it a known phase and neither reset alone stops ``clk_cfg``.
 
@@ -722,12 +725,23 @@ The grid has M1 and M2 rails, straps on M5 to M7, and an M8 and M9 mesh that sta
 with pins on M9. The block is one flat level, so the whole static IR limit of 3% per rail (18.9 mV at 0.63 V on VDD and
 on VSS) is its own, counted from the chip's bumps.
 
-IR drop is judged from feed points at the bumps, one VDD and one VSS bump in every 50 x 50 um, each fed at the strap
-points under a bump-sized pad and never from the whole top layer. A bump pair sits over each predistorter group. The
-eight predistorter macros put 4.8 mW in 14.6 x 48 um (6.8 W/mm2), the densest load in the block, where a single feed
-point per bump would give about 3.2%. The macro powers used are 3.0 mW for the 256x128, 1.2 mW for the 256x32 and 0.6 mW
-for each 64x28, 9.0 mW in all (estimate). The integration notes state this bump plan as a condition of the 3% figure.
+IR drop is judged from feed points at the bumps, one VDD and one VSS bump in every square of about 50 x 50 um (3 x 3
+squares of 52.4 x 43.9 um over the die) and a pair over each predistorter group, 11 bumps a net with 16 um pads. Each
+bump is fed at the M9 straps under its pad, never from the whole top layer. The integration notes state this bump plan
+as a condition of the 3% figure.
 
+The eight predistorter macros draw 3.0 mW each at TT in the sign-off power run, 24 mW in two groups of 14.6 x 38.4 um,
+the densest load in the block. That is 34 mA on each rail at 0.7 V, and 17 mA for each group. The 3% budget is 21 mV at
+TT, and we design to 18.9 mV. The M8 and M9 straps are 1.6 um wide at 0.40 ohm a square, so a strap loses 4.3 mV per um
+for every 17 mA it carries. At a 21.6 um pitch a group was fed through the one M9 strap under its bump, which lost about
+18 mV before reaching M8, and the layers from M7 down to the macro pins took another 13 to 14 mV, 32.9 mV in all on VDD.
+M8 and M9 are therefore laid at a 5.4 um pitch with 1.1 um gaps (the deck allows at most 2.0 um of width and wants 1.0
+um between wide straps). A 16 um pad then covers three straps of each net, which splits each bump's current three ways,
+and every M9 strap meets M8 within 5.4 um. M8 and M9 carry no signals, so the change costs no track on M5 to M7, where
+registers 16 and 17 reach over the macros.
+
+The macro models have one typical view, and the power run gives every macro about 3.0 mW whatever its size, well above
+the estimate of the plan (0.6 mW for each 64x28). Every power and drop figure that involves the macros rests on that.
 
 Test
 ----
@@ -737,6 +751,27 @@ enable. ``scan_mode`` selects test mode, in which the resets come straight from 
 cleared straight from ``lane_rst_n_N``, the ``clk_cfg`` gate is open and the divider is not reset. About 8,000 scan
 flops give chains of about 670 flops, about 3.3 us per load at 200 MHz. The asynchronously reset flops listed under
 Resets stay out of the chains.
+
+In test mode the tester drives all five clock ports from one 5 ns test clock, with their rising edges aligned at the
+ports, and captures with one clock at a time. Each test input is launched with one clock, and its budget of half the
+period counts from that clock's mean register arrival:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - clock
+     - test inputs
+   * - ``lane_rclk_N``
+     - ``lane_data_N``, ``lane_valid_N``, ``scan_in[N]`` for chains 0 to 3
+   * - ``clk_cfg``
+     - AXI inputs
+   * - ``clk_core``
+     - ``scan_en``, ``scan_mode``, ``core_rst_n``, ``cfg_rst_n``, ``lane_rst_n_N``, ``merge_seg_start``,
+       ``scan_in[4]`` to ``scan_in[11]``
+
+``scan_en`` and the lane resets also reach lane registers, which see them from the later ``clk_core`` insertion. If the
+tester skews a lane clock port against ``clk_core``, that skew must stay within the hold slack of those paths.
 
 
 Verification
@@ -782,7 +817,15 @@ the bench and measures the latency of each load.
        (``scan_mode`` high), where it comes straight from its port
    * - ``test=lane_reset``
      - each lane reset alone in mid-traffic, a two-period pulse, a stopped lane clock with its reset pulsed, each
-       followed by a relock and a clean stretch with every counter at zero
+       followed by a relock and a clean stretch with every counter at zero, and each lane reset pulsed in
+       ``scan_mode`` with the buffers empty, which must count no word and leave the lanes to relock after test mode
+   * - ``test=lane_restart``
+     - one lane clock stopped through its reset and restarted 0 to 40 words after the reset ends, with the marker
+       period coded into the lane data, so that a lock one period off shows in the output, checked bit exact after the
+       drain restarts, with RELOCK and LOSS at zero
+   * - ``test=lane_skew``
+     - lane 3 behind lane 0 by the budgeted 4.5 words (``+skew_words`` sets another value), aligned at the first marker
+       at power-on, after a lane reset and after a relock
    * - ``test=lane_errors``
      - a word left out on one lane, a marker left out on one lane, markers in a row position, data in place of the
        markers, a lane clock stopped without a reset, with the counters checked after each relock, and a one-edge core
@@ -833,3 +876,9 @@ The RTL and the testbench are frozen as they stand at commit f9dea33. The routed
 final netlist passes all nine bench runs in signoff's gate simulation and is proved equal to the synthesized netlist
 (sign-off run SO1). From here on an RTL change needs a reason from a report, a review or a failing test, and the
 commit that makes it names that reason.
+
+One change has been made since. The reset drain in ``txdsp_lane_feed`` now lasts until a reset lane's first word after
+the reset reaches its head (W1 in the design review). The reason is the failing run ``test=lane_restart``, in which a
+lane whose clock stayed stopped through its reset locked one marker period away from the others and wrong data reached
+the merge port. The change adds one 4-bit register and renames nothing. The bench gained ``test=lane_restart`` and
+``test=lane_skew`` and a scan-mode lane reset in ``test=lane_reset`` with it.

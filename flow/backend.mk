@@ -8,7 +8,8 @@ STAGE_LIBS     := flow/txdsp/setup.tcl flow/lib/kit.tcl flow/lib/corners.tcl flo
 # CLOCK TREE
 # The tree is saved before timing repair, so that balancing and repair can run again alone.
 TREE_INPUTS := $(BUILD)/3_place.odb $(STAGE_LIBS) flow/stages/cts.tcl flow/txdsp/clock.tcl
-CTS_INPUTS  := $(BUILD)/4_1_tree.odb $(STAGE_LIBS) flow/stages/cts_repair.tcl flow/txdsp/clock_balance.tcl
+CTS_INPUTS  := $(BUILD)/4_1_tree.odb $(STAGE_LIBS) flow/stages/cts_repair.tcl flow/txdsp/clock_balance.tcl \
+               flow/stages/hold.tcl flow/stages/cts_finish.tcl constraints/txdsp_shift.sdc
 
 cts: $(BUILD)/4_cts.odb
 
@@ -21,8 +22,18 @@ $(BUILD)/4_1_tree.odb: $(BUILD)/stamps/tree.sha
 $(BUILD)/stamps/cts.sha: $(BUILD)/4_1_tree.odb FORCE
 	$(call stamp,,$(CTS_INPUTS))
 
+# Setup first with both corners, then hold in each mode and corner alone, then setup again.
+HOLD_ROUNDS := func:fast func:slow shift:fast shift:slow
+
 $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.sha
-	$(OPENROAD) -log $(BUILD)/logs/4_cts.log flow/stages/cts_repair.tcl
+	$(OPENROAD) -log $(BUILD)/logs/4_2_setup.log flow/stages/cts_repair.tcl
+	cp $(BUILD)/4_2_setup.odb $(BUILD)/4_3_hold.odb
+	for round in $(HOLD_ROUNDS); do \
+	  HOLD_MODE=$${round%:*} HOLD_CORNER=$${round#*:} HOLD_SOURCE=$(BUILD)/4_3_hold.odb \
+	    HOLD_TARGET=$(BUILD)/4_3_hold.odb $(OPENROAD) -log $(BUILD)/logs/4_3_hold_$${round%:*}_$${round#*:}.log \
+	    flow/stages/hold.tcl || exit 1; \
+	done
+	$(OPENROAD) -log $(BUILD)/logs/4_cts.log flow/stages/cts_finish.tcl
 
 # ROUTING
 ROUTE_INPUTS := $(BUILD)/4_cts.odb $(STAGE_LIBS) flow/stages/route.tcl

@@ -34,7 +34,7 @@ reason = "The slave answers only OKAY or SLVERR, so bit 0 of both responses is a
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane_rx_*.wr_gray[*]_reg", "u_lane_rx_*.wr_bin[*]_reg", "u_lane_rx_*.rd_gray[*]_reg", "u_lane_rx_*.rd_bin[*]_reg"]
-reason = "Gray write and read pointers of the lane buffers. Synthesis shares the top pointer bit between the binary and the Gray count, so the binary register names that bit."
+reason = "Gray write and read pointers of the lane buffers, each bit registered in its own clock domain and read through a two-flop synchronizer."
 
 [[crossing]]
 scheme = "qualified"

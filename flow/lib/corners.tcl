@@ -1,12 +1,15 @@
 # Timing repair sees the slow and the fast corner in one session. The macros have only their
 # typical view, which serves both. The kit's fast RVT file names the arcs of seven XOR, XNOR and
 # half adder cells differently from the slow one, which only warns.
-proc read_corner_libs {} {
+proc read_corner_libs {{corners {slow fast}}} {
   global kit_dir vt_flavors macro_libs
   suppress_message STA 1212
   suppress_message STA 1111
-  define_corners slow fast
+  define_corners {*}$corners
   foreach {name kit_corner} {slow SS fast FF} {
+    if {$name ni $corners} {
+      continue
+    }
     foreach flavor $vt_flavors {
       foreach lib [lsort [glob $kit_dir/lib/asap7sc7p5t_*_${flavor}_${kit_corner}_*.lib]] {
         read_liberty -corner $name $lib
@@ -18,9 +21,11 @@ proc read_corner_libs {} {
   }
 }
 
-proc load_corners {db {mode func}} {
+# Hold is repaired with one corner loaded, because with both a generated clock's latency at the
+# fast corner is partly the slow one's.
+proc load_corners {db {mode func} {corners {slow fast}}} {
   read_db $db
-  read_corner_libs
+  read_corner_libs $corners
   set_dont_use_cells
   set_layers
 

@@ -4,7 +4,6 @@ source flow/lib/corners.tcl
 source flow/lib/report.tcl
 
 load_corners $build_dir/3_place.odb
-estimate_parasitics -placement
 
 # CLOCK TREES
 source flow/txdsp/clock.tcl

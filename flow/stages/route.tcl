@@ -33,7 +33,7 @@ repair_timing -setup -setup_margin 5.0
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 set_false_path -from $scan_enable
-repair_timing -hold -hold_margin 5.0 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10.0 -max_buffer_percent 40
 set_case_analysis 0 $scan_enable
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt

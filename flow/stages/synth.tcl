@@ -25,12 +25,30 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# REGISTER ARRAYS
+# Unpacked arrays come in as memories. Map them to flops here, because the memory pass in synth
+# widens some of them (four words of u_butterfly.digit_re become two of twice the width) and the
+# flops would then carry other indices than the RTL's.
+yosys proc
+memory_collect
+memory_map
+
+# Reads past the last word of an array (u_regs.tap_q holds 12) are x, as in the RTL, and would
+# otherwise be left undriven.
+setundef -undriven -undef w:\$memory*
+
+# Keep every flop apart. Synthesis would otherwise merge flops that it finds equal (the top bits
+# of rd_gray and rd_bin, low bits of coef_x1 and coef_x5), and the RTL check then finds no
+# partner for the merged-away register.
+setattr -set keep 1 t:\$*dff*
+
 # CLOCK GATES
 techmap -map flow/txdsp/clock_gate_map.v
 select -assert-none t:txdsp_clock_gate
 
 # GENERIC SYNTHESIS
-synth -top $design -flatten -noabc \
+# State machines are not recoded, so that u_regs.state_q and acc_target_q keep the RTL's bits.
+synth -top $design -flatten -noabc -nofsm \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 delete t:\$scopeinfo
 
