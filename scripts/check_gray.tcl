@@ -21,8 +21,7 @@ if {![info exists ::env(CHECK_SESSION)]} {
 # GRAY BUSES
 # A bit's arrival at its first synchronizer flop counts from the launching clock's port, so the
 # spread includes the launch latency. Its delay counts from the launching flop's clock pin, as the
-# constraint's -ignore_clock_latency does. Bit 3 of each pointer is launched by the binary
-# counter's flop, which synthesis merges with the Gray one.
+# constraint's -ignore_clock_latency does.
 foreach lane {0 1 2 3} {
   foreach {bus launch capture} [list wr lane_rclk_$lane clk_core rd clk_core lane_rclk_$lane] {
     set bits {}
