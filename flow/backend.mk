@@ -8,7 +8,8 @@ STAGE_LIBS     := flow/txdsp/setup.tcl flow/lib/kit.tcl flow/lib/corners.tcl flo
 # CLOCK TREE
 # The tree is saved before timing repair, so that balancing and repair can run again alone.
 TREE_INPUTS := $(BUILD)/3_place.odb $(STAGE_LIBS) flow/stages/cts.tcl flow/txdsp/clock.tcl
-CTS_INPUTS  := $(BUILD)/4_1_tree.odb $(STAGE_LIBS) flow/stages/cts_repair.tcl flow/txdsp/clock_balance.tcl \
+CTS_INPUTS  := $(BUILD)/4_1_tree.odb $(STAGE_LIBS) flow/stages/cts_repair.tcl flow/txdsp/clock_macros.tcl \
+               flow/txdsp/clock_balance.tcl \
                flow/stages/hold.tcl flow/stages/cts_finish.tcl constraints/txdsp_shift.sdc
 
 cts: $(BUILD)/4_cts.odb
@@ -56,42 +57,59 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/fill.sha
 	$(OPENROAD) -log $(BUILD)/logs/5_fill.log flow/stages/fill.tcl
 
 # FINAL VIEWS
-# The GDS and the picture follow the DEF.
-FINAL_INPUTS := $(BUILD)/5_route.odb $(STAGE_LIBS) flow/stages/finish.tcl flow/lib/stream_gds.py \
+# The views are written from the last ECO round. The GDS and the picture follow the DEF.
+FINAL_SOURCE := $(BUILD)/5_4_2_eco_shift_fast.odb
+FINAL_INPUTS := $(FINAL_SOURCE) $(STAGE_LIBS) flow/stages/finish.tcl flow/lib/stream_gds.py \
                 flow/lib/layout_image.py
 
 final: $(BUILD)/6_final.gds
 
-$(BUILD)/stamps/final.sha: $(BUILD)/5_route.odb FORCE
+$(BUILD)/stamps/final.sha: $(FINAL_SOURCE) FORCE
 	$(call stamp,,$(FINAL_INPUTS))
 
 $(BUILD)/6_final.gds: $(BUILD)/stamps/final.sha
-	FINAL_SOURCE=$(BUILD)/5_route.odb $(OPENROAD) -log $(BUILD)/logs/6_final.log flow/stages/finish.tcl
+	FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) -log $(BUILD)/logs/6_final.log flow/stages/finish.tcl
 	$(PYTHON_EXE) flow/lib/stream_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds $(DESIGN) \
 	  | tee $(BUILD)/logs/6_stream.log
 	$(PYTHON_EXE) flow/lib/layout_image.py $(BUILD)/6_final.def $(BUILD)/reports/6_final.png
 
 # ECO
-# Two rounds on the routed database, the functional mode first and then test mode, each repaired,
-# rerouted where it changed and filled again. Its detailed route does not yet converge, so the
-# final views still come from the routed database.
+# Four rounds on the routed database, each in one mode at one corner: setup and hold in the
+# functional mode, then hold and removal in test mode. A round reroutes only the nets it changed,
+# and one that finds nothing to repair passes its database on unchanged.
 ECO_INPUTS := $(STAGE_LIBS) flow/stages/eco.tcl flow/txdsp/fill.tcl
+ECO_FUNC   := $(ECO_INPUTS) flow/txdsp/eco_func.tcl
+ECO_SHIFT  := $(ECO_INPUTS) constraints/txdsp_shift.sdc flow/txdsp/eco_shift.tcl
 
-eco: $(BUILD)/5_4_eco_shift.odb
+eco: $(BUILD)/5_4_2_eco_shift_fast.odb
 
-$(BUILD)/stamps/eco_func.sha: $(BUILD)/5_route.odb FORCE
-	$(call stamp,,$(BUILD)/5_route.odb $(ECO_INPUTS) flow/txdsp/eco_func.tcl)
+$(BUILD)/stamps/eco_func_slow.sha: $(BUILD)/5_route.odb FORCE
+	$(call stamp,,$(BUILD)/5_route.odb $(ECO_FUNC))
 
-$(BUILD)/5_3_eco_func.odb: $(BUILD)/stamps/eco_func.sha
-	ECO_MODE=func ECO_SOURCE=$(BUILD)/5_route.odb ECO_TARGET=$@ \
-	  $(OPENROAD) -log $(BUILD)/logs/5_3_eco_func.log flow/stages/eco.tcl
+$(BUILD)/5_3_1_eco_func_slow.odb: $(BUILD)/stamps/eco_func_slow.sha
+	ECO_MODE=func ECO_CORNER=slow ECO_SOURCE=$(BUILD)/5_route.odb ECO_TARGET=$@ \
+	  $(OPENROAD) -log $(BUILD)/logs/5_3_1_eco_func_slow.log flow/stages/eco.tcl
 
-$(BUILD)/stamps/eco_shift.sha: $(BUILD)/5_3_eco_func.odb FORCE
-	$(call stamp,,$(BUILD)/5_3_eco_func.odb $(ECO_INPUTS) constraints/txdsp_shift.sdc flow/txdsp/eco_shift.tcl)
+$(BUILD)/stamps/eco_func_fast.sha: $(BUILD)/5_3_1_eco_func_slow.odb FORCE
+	$(call stamp,,$(BUILD)/5_3_1_eco_func_slow.odb $(ECO_FUNC))
 
-$(BUILD)/5_4_eco_shift.odb: $(BUILD)/stamps/eco_shift.sha
-	ECO_MODE=shift ECO_SOURCE=$(BUILD)/5_3_eco_func.odb ECO_TARGET=$@ \
-	  $(OPENROAD) -log $(BUILD)/logs/5_4_eco_shift.log flow/stages/eco.tcl
+$(BUILD)/5_3_2_eco_func_fast.odb: $(BUILD)/stamps/eco_func_fast.sha
+	ECO_MODE=func ECO_CORNER=fast ECO_SOURCE=$(BUILD)/5_3_1_eco_func_slow.odb ECO_TARGET=$@ \
+	  $(OPENROAD) -log $(BUILD)/logs/5_3_2_eco_func_fast.log flow/stages/eco.tcl
+
+$(BUILD)/stamps/eco_shift_slow.sha: $(BUILD)/5_3_2_eco_func_fast.odb FORCE
+	$(call stamp,,$(BUILD)/5_3_2_eco_func_fast.odb $(ECO_SHIFT))
+
+$(BUILD)/5_4_1_eco_shift_slow.odb: $(BUILD)/stamps/eco_shift_slow.sha
+	ECO_MODE=shift ECO_CORNER=slow ECO_SOURCE=$(BUILD)/5_3_2_eco_func_fast.odb ECO_TARGET=$@ \
+	  $(OPENROAD) -log $(BUILD)/logs/5_4_1_eco_shift_slow.log flow/stages/eco.tcl
+
+$(BUILD)/stamps/eco_shift_fast.sha: $(BUILD)/5_4_1_eco_shift_slow.odb FORCE
+	$(call stamp,,$(BUILD)/5_4_1_eco_shift_slow.odb $(ECO_SHIFT))
+
+$(BUILD)/5_4_2_eco_shift_fast.odb: $(BUILD)/stamps/eco_shift_fast.sha
+	ECO_MODE=shift ECO_CORNER=fast ECO_SOURCE=$(BUILD)/5_4_1_eco_shift_slow.odb ECO_TARGET=$@ \
+	  $(OPENROAD) -log $(BUILD)/logs/5_4_2_eco_shift_fast.log flow/stages/eco.tcl
 
 # POWER SOURCES
 # The feed points follow the grid, which is drawn with the floorplan.

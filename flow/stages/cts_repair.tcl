@@ -9,6 +9,7 @@ source flow/lib/report.tcl
 set ::clock_tree_built 1
 load_corners $build_dir/4_1_tree.odb
 estimate_parasitics -placement
+source flow/txdsp/clock_macros.tcl
 source flow/txdsp/clock_balance.tcl
 report_clock_tree 4_1_tree
 
