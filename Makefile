@@ -150,20 +150,32 @@ check-vt:
 	$(PYTHON) scripts/check_vt.py $(CHECK_DB)
 
 # CONTINUOUS INTEGRATION
-# The function checks and the flow run side by side (make -j2), each pinned to its share of cores.
-.PHONY: ci ci-function ci-early
+# The function checks run beside the flow. Once the block is placed, the floorplan and constraint
+# checks run beside the early sign-off, since all three only read the placed database. The flow
+# keeps THREADS, because a placement at another thread count need not repeat the main build's.
+.PHONY: ci ci-function ci-early ci-placed-floorplan ci-placed-sdc ci-placed-signoff
 ci:
-	$(MAKE) -j2 ci-function ci-early
+	$(MAKE) -j4 ci-function ci-early
 
 ci-function:
 	scripts/check_xprop.sh
 	signoff run signoff/txdsp.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-ci-early: ci-flow
-	signoff run signoff/txdsp.toml -j 4 --early $(BUILD)/3_place.odb --out build/signoff/ci-early
+ci-early: ci-placed-floorplan ci-placed-sdc ci-placed-signoff
+
+ci-placed-floorplan: place
+	$(MAKE) THREADS=2 check-floorplan
+
+ci-placed-sdc: place
+	$(MAKE) THREADS=2 check-sdc
+
+# At -j 8 the early run's six timing sessions (two modes, three corners) start together.
+ci-placed-signoff: place
+	signoff run signoff/txdsp.toml -j 8 --early $(BUILD)/3_place.odb --out build/signoff/ci-early
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
