@@ -57,8 +57,9 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/fill.sha
 	$(OPENROAD) -log $(BUILD)/logs/5_fill.log flow/stages/fill.tcl
 
 # FINAL VIEWS
-# The views are written from the last ECO round. The GDS and the picture follow the DEF.
-FINAL_SOURCE := $(BUILD)/5_4_2_eco_shift_fast.odb
+# The views are written from the routed database, because the ECO rounds (make eco) do not yet
+# finish in the time of a sign-off run. The GDS and the picture follow the DEF.
+FINAL_SOURCE := $(BUILD)/5_route.odb
 FINAL_INPUTS := $(FINAL_SOURCE) $(STAGE_LIBS) flow/stages/finish.tcl flow/lib/stream_gds.py \
                 flow/lib/layout_image.py
 
