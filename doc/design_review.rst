@@ -351,13 +351,15 @@ Weaknesses found later
        sign-off run. Exceptions through the port do not help, because the timer does not honour ``-through`` on an
        input port.
      - Each test input now has the one clock the tester launches it with, and the flow repairs test-mode hold with the
-       ``shift`` constraints loaded, one corner per session.
-     - ``signoff slack`` in ``shift``.
+       ``shift`` constraints loaded, one corner per session. In SO5 two endpoints miss by up to 6.6 ps at FF and
+       removal on ``core_rst_n`` misses by 29.1 ps at SS, both open.
+     - ``signoff slack`` in ``shift`` (run SO5).
    * - W4
      - The predistorter column read 4.3 to 4.7% of static drop on VDD, against 2.4 to 3.0% beside it, although a bump
        pair sits over each group (B4).
-     - Open, see the power grid section of the specification.
-     - ``signoff ir``.
+     - Fixed. Most of the drop was in the M8 and M9 straps, which now stand at a 5.4 um pitch (the specification's
+       power grid section). SO5 reads 1.96% on VDD and 1.88% on VSS.
+     - ``signoff ir`` (run SO5).
    * - W5
      - With the W1 fix the other lanes keep discarding while a reset lane stays stopped, so DISCARD grows with the
        stop, up to 218 words in the lane-level simulation and 198 in ``test=lane_restart``.

@@ -164,6 +164,51 @@ that rest on the fakeram models are estimates.
      -
      - 964,874 at 60%
      -
+   * - C3
+     - f3b5b9c
+     - tree, fresh clone of 531efb0
+     - +6.1
+     - 0
+     - +10 (each mode and corner alone)
+     -
+     -
+     - 4,148 + 34 hold buffers
+   * - G3
+     - f3b5b9c
+     - global route
+     - -7.9
+     -
+     - +8.0
+     - 0
+     -
+     - 129 hold buffers
+   * - D2, F2
+     - f3b5b9c
+     - detailed route, final
+     - +6.7 (SO5)
+     -
+     -
+     - 0
+     - 0 router violations in 105 minutes
+     - 60,283 cells, die 20,890 um2
+   * - SO5
+     - f3b5b9c
+     - make signoff on F2, SIGNOFF FAIL
+     - +6.7
+     - 0
+     - -6.6 (test mode)
+     -
+     - drc pass
+     - 22 checks pass
+   * - V1
+     - f9dea33
+     - make views on F1
+     -
+     -
+     -
+     -
+     -
+     - model check: AXI input hold 29.6 ps pessimistic at SS
 
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
@@ -181,6 +226,8 @@ Records of the runs that decided something:
 - ``r03_place_drain_position.rst``: placement P4, the 32-bit drain position counter.
 - ``r04_clock_tree_global_route.rst``: clock trees C1 and global route G1.
 - ``r05_route_first_signoff.rst``: the first routed block (C2 to F1), the first sign-off runs and the ECO attempt E1.
+- ``r06_views.rst``: the hand-off views and the timing-model comparison (V1).
+- ``r07_closure.rst``: the closure fixes, the full run C3 to F2 from a fresh clone and sign-off run SO5.
 
-``txdsp_place.png`` and ``txdsp_route.png`` are drawn by ``flow/lib/layout_image.py`` from the placed and the final
-DEF at 700 pixels.
+``txdsp_place.png`` and ``txdsp_route.png`` are drawn by ``flow/lib/layout_image.py`` from a placed DEF of the P
+rows and the final DEF of F2 at 700 pixels, without the fill cells.

@@ -33,7 +33,7 @@ reason = "The slave answers only OKAY or SLVERR, so bit 0 of both responses is a
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_rx_*.wr_gray[*]_reg", "u_lane_rx_*.wr_bin[*]_reg", "u_lane_rx_*.rd_gray[*]_reg", "u_lane_rx_*.rd_bin[*]_reg"]
+from = ["u_lane_rx_*.wr_gray[*]_reg", "u_lane_rx_*.rd_gray[*]_reg"]
 reason = "Gray write and read pointers of the lane buffers, each bit registered in its own clock domain and read through a two-flop synchronizer."
 
 [[crossing]]
@@ -47,6 +47,12 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "lane_rst_n_*"]
 modes = ["func"]
 reason = "Reset ports assert at any time and are released through two-flop synchronizers on clk_core."
+
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n_*"]
+modes = ["shift"]
+reason = "In test mode a lane reset clears its lane's write side straight from the port. The tester launches the lane resets with clk_core and drives every clock port in phase from one test clock, so these paths are synchronous in test and are timed in shift mode, recovery and removal against the lane clock."
 
 [[crossing]]
 scheme = "reset"
@@ -65,71 +71,203 @@ sdc = ["constraints/txdsp_shift.sdc"]
 # Written by flow/lib/power_sources.tcl from the floorplan's grid
 mode = "func"
 sources.VDD = [
-  ["M9", 8.760, 2.980],
-  ["M9", 8.760, 10.980],
-  ["M9", 8.760, 18.980],
-  ["M9", 8.760, 46.900],
-  ["M9", 8.760, 54.900],
-  ["M9", 8.760, 62.900],
-  ["M9", 8.760, 90.820],
-  ["M9", 8.760, 98.820],
-  ["M9", 8.760, 106.820],
-  ["M9", 73.560, 2.980],
-  ["M9", 73.560, 10.980],
-  ["M9", 73.560, 18.980],
-  ["M9", 73.560, 46.900],
-  ["M9", 73.560, 54.900],
-  ["M9", 73.560, 62.900],
-  ["M9", 73.560, 90.820],
-  ["M9", 73.560, 98.820],
-  ["M9", 73.560, 106.820],
-  ["M9", 116.760, 2.980],
-  ["M9", 116.760, 10.980],
-  ["M9", 116.760, 18.980],
-  ["M9", 116.760, 46.900],
-  ["M9", 116.760, 54.900],
-  ["M9", 116.760, 62.900],
-  ["M9", 116.760, 90.820],
-  ["M9", 116.760, 98.820],
-  ["M9", 116.760, 106.820],
-  ["M9", 138.360, 96.960],
-  ["M9", 138.360, 104.960],
-  ["M9", 138.360, 112.960],
-  ["M9", 138.360, 34.320],
-  ["M9", 138.360, 42.320],
-  ["M9", 138.360, 50.320],
+  ["M9", 18.660, 3.025],
+  ["M9", 18.660, 11.025],
+  ["M9", 18.660, 19.025],
+  ["M9", 13.260, 3.025],
+  ["M9", 13.260, 11.025],
+  ["M9", 13.260, 19.025],
+  ["M9", 7.860, 3.025],
+  ["M9", 7.860, 11.025],
+  ["M9", 7.860, 19.025],
+  ["M9", 18.660, 47.125],
+  ["M9", 18.660, 55.125],
+  ["M9", 18.660, 63.125],
+  ["M9", 13.260, 47.125],
+  ["M9", 13.260, 55.125],
+  ["M9", 13.260, 63.125],
+  ["M9", 7.860, 47.125],
+  ["M9", 7.860, 55.125],
+  ["M9", 7.860, 63.125],
+  ["M9", 18.660, 91.225],
+  ["M9", 18.660, 99.225],
+  ["M9", 18.660, 107.225],
+  ["M9", 13.260, 91.225],
+  ["M9", 13.260, 99.225],
+  ["M9", 13.260, 107.225],
+  ["M9", 7.860, 91.225],
+  ["M9", 7.860, 99.225],
+  ["M9", 7.860, 107.225],
+  ["M9", 72.660, 3.025],
+  ["M9", 72.660, 11.025],
+  ["M9", 72.660, 19.025],
+  ["M9", 67.260, 3.025],
+  ["M9", 67.260, 11.025],
+  ["M9", 67.260, 19.025],
+  ["M9", 61.860, 3.025],
+  ["M9", 61.860, 11.025],
+  ["M9", 61.860, 19.025],
+  ["M9", 72.660, 47.125],
+  ["M9", 72.660, 55.125],
+  ["M9", 72.660, 63.125],
+  ["M9", 67.260, 47.125],
+  ["M9", 67.260, 55.125],
+  ["M9", 67.260, 63.125],
+  ["M9", 61.860, 47.125],
+  ["M9", 61.860, 55.125],
+  ["M9", 61.860, 63.125],
+  ["M9", 72.660, 91.225],
+  ["M9", 72.660, 99.225],
+  ["M9", 72.660, 107.225],
+  ["M9", 67.260, 91.225],
+  ["M9", 67.260, 99.225],
+  ["M9", 67.260, 107.225],
+  ["M9", 61.860, 91.225],
+  ["M9", 61.860, 99.225],
+  ["M9", 61.860, 107.225],
+  ["M9", 121.260, 3.025],
+  ["M9", 121.260, 11.025],
+  ["M9", 121.260, 19.025],
+  ["M9", 115.860, 3.025],
+  ["M9", 115.860, 11.025],
+  ["M9", 115.860, 19.025],
+  ["M9", 110.460, 3.025],
+  ["M9", 110.460, 11.025],
+  ["M9", 110.460, 19.025],
+  ["M9", 121.260, 47.125],
+  ["M9", 121.260, 55.125],
+  ["M9", 121.260, 63.125],
+  ["M9", 115.860, 47.125],
+  ["M9", 115.860, 55.125],
+  ["M9", 115.860, 63.125],
+  ["M9", 110.460, 47.125],
+  ["M9", 110.460, 55.125],
+  ["M9", 110.460, 63.125],
+  ["M9", 121.260, 91.225],
+  ["M9", 121.260, 99.225],
+  ["M9", 121.260, 107.225],
+  ["M9", 115.860, 91.225],
+  ["M9", 115.860, 99.225],
+  ["M9", 115.860, 107.225],
+  ["M9", 110.460, 91.225],
+  ["M9", 110.460, 99.225],
+  ["M9", 110.460, 107.225],
+  ["M9", 142.860, 99.120],
+  ["M9", 142.860, 107.120],
+  ["M9", 142.860, 115.120],
+  ["M9", 137.460, 99.120],
+  ["M9", 137.460, 107.120],
+  ["M9", 137.460, 115.120],
+  ["M9", 132.060, 99.120],
+  ["M9", 132.060, 107.120],
+  ["M9", 132.060, 115.120],
+  ["M9", 142.860, 34.320],
+  ["M9", 142.860, 42.320],
+  ["M9", 142.860, 50.320],
+  ["M9", 137.460, 34.320],
+  ["M9", 137.460, 42.320],
+  ["M9", 137.460, 50.320],
+  ["M9", 132.060, 34.320],
+  ["M9", 132.060, 42.320],
+  ["M9", 132.060, 50.320],
 ]
 sources.VSS = [
-  ["M9", 48.360, 24.940],
-  ["M9", 48.360, 32.940],
-  ["M9", 48.360, 40.940],
-  ["M9", 48.360, 68.860],
-  ["M9", 48.360, 76.860],
-  ["M9", 48.360, 84.860],
-  ["M9", 48.360, 112.780],
-  ["M9", 48.360, 120.780],
-  ["M9", 48.360, 128.780],
-  ["M9", 91.560, 24.940],
-  ["M9", 91.560, 32.940],
-  ["M9", 91.560, 40.940],
-  ["M9", 91.560, 68.860],
-  ["M9", 91.560, 76.860],
-  ["M9", 91.560, 84.860],
-  ["M9", 91.560, 112.780],
-  ["M9", 91.560, 120.780],
-  ["M9", 91.560, 128.780],
-  ["M9", 134.760, 24.940],
-  ["M9", 134.760, 32.940],
-  ["M9", 134.760, 40.940],
-  ["M9", 134.760, 68.860],
-  ["M9", 134.760, 76.860],
-  ["M9", 134.760, 84.860],
-  ["M9", 134.760, 112.780],
-  ["M9", 134.760, 120.780],
-  ["M9", 134.760, 128.780],
-  ["M9", 134.760, 80.960],
-  ["M9", 134.760, 88.960],
-  ["M9", 134.760, 96.960],
+  ["M9", 42.960, 25.075],
+  ["M9", 42.960, 33.075],
+  ["M9", 42.960, 41.075],
+  ["M9", 37.560, 25.075],
+  ["M9", 37.560, 33.075],
+  ["M9", 37.560, 41.075],
+  ["M9", 32.160, 25.075],
+  ["M9", 32.160, 33.075],
+  ["M9", 32.160, 41.075],
+  ["M9", 42.960, 69.175],
+  ["M9", 42.960, 77.175],
+  ["M9", 42.960, 85.175],
+  ["M9", 37.560, 69.175],
+  ["M9", 37.560, 77.175],
+  ["M9", 37.560, 85.175],
+  ["M9", 32.160, 69.175],
+  ["M9", 32.160, 77.175],
+  ["M9", 32.160, 85.175],
+  ["M9", 42.960, 113.275],
+  ["M9", 42.960, 121.275],
+  ["M9", 42.960, 129.275],
+  ["M9", 37.560, 113.275],
+  ["M9", 37.560, 121.275],
+  ["M9", 37.560, 129.275],
+  ["M9", 32.160, 113.275],
+  ["M9", 32.160, 121.275],
+  ["M9", 32.160, 129.275],
+  ["M9", 96.960, 25.075],
+  ["M9", 96.960, 33.075],
+  ["M9", 96.960, 41.075],
+  ["M9", 91.560, 25.075],
+  ["M9", 91.560, 33.075],
+  ["M9", 91.560, 41.075],
+  ["M9", 86.160, 25.075],
+  ["M9", 86.160, 33.075],
+  ["M9", 86.160, 41.075],
+  ["M9", 96.960, 69.175],
+  ["M9", 96.960, 77.175],
+  ["M9", 96.960, 85.175],
+  ["M9", 91.560, 69.175],
+  ["M9", 91.560, 77.175],
+  ["M9", 91.560, 85.175],
+  ["M9", 86.160, 69.175],
+  ["M9", 86.160, 77.175],
+  ["M9", 86.160, 85.175],
+  ["M9", 96.960, 113.275],
+  ["M9", 96.960, 121.275],
+  ["M9", 96.960, 129.275],
+  ["M9", 91.560, 113.275],
+  ["M9", 91.560, 121.275],
+  ["M9", 91.560, 129.275],
+  ["M9", 86.160, 113.275],
+  ["M9", 86.160, 121.275],
+  ["M9", 86.160, 129.275],
+  ["M9", 150.960, 25.075],
+  ["M9", 150.960, 33.075],
+  ["M9", 150.960, 41.075],
+  ["M9", 145.560, 25.075],
+  ["M9", 145.560, 33.075],
+  ["M9", 145.560, 41.075],
+  ["M9", 140.160, 25.075],
+  ["M9", 140.160, 33.075],
+  ["M9", 140.160, 41.075],
+  ["M9", 150.960, 69.175],
+  ["M9", 150.960, 77.175],
+  ["M9", 150.960, 85.175],
+  ["M9", 145.560, 69.175],
+  ["M9", 145.560, 77.175],
+  ["M9", 145.560, 85.175],
+  ["M9", 140.160, 69.175],
+  ["M9", 140.160, 77.175],
+  ["M9", 140.160, 85.175],
+  ["M9", 150.960, 113.275],
+  ["M9", 150.960, 121.275],
+  ["M9", 150.960, 129.275],
+  ["M9", 145.560, 113.275],
+  ["M9", 145.560, 121.275],
+  ["M9", 145.560, 129.275],
+  ["M9", 140.160, 113.275],
+  ["M9", 140.160, 121.275],
+  ["M9", 140.160, 129.275],
+  ["M9", 145.560, 83.120],
+  ["M9", 145.560, 91.120],
+  ["M9", 145.560, 99.120],
+  ["M9", 140.160, 83.120],
+  ["M9", 140.160, 91.120],
+  ["M9", 140.160, 99.120],
+  ["M9", 134.760, 83.120],
+  ["M9", 134.760, 91.120],
+  ["M9", 134.760, 99.120],
+  ["M9", 145.560, 18.320],
+  ["M9", 145.560, 26.320],
+  ["M9", 145.560, 34.320],
+  ["M9", 140.160, 18.320],
+  ["M9", 140.160, 26.320],
+  ["M9", 140.160, 34.320],
   ["M9", 134.760, 18.320],
   ["M9", 134.760, 26.320],
   ["M9", 134.760, 34.320],

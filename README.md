@@ -7,72 +7,77 @@ through interpolated tables, and hands two 8-bit samples per dimension per cycle
 as one level, `txdsp`, in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with ten SRAM macros and the modes `func` and
 `shift`. The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Routed block without its fill, run D1](runs/txdsp_route.png)
+![Final block of run F2, fill cells not drawn](runs/txdsp_route.png)
 
-The block is **not signed off**. It is routed to GDS with no router violation, and `make signoff` has run every own
-check and the full `signoff run` on it in both modes at SS, TT and FF (run SO4, commit 40454d4). signoff ends in
-SIGNOFF OPEN: 25 checks pass, and hold, clock slew, IR drop and the `rtl` check miss, each with its figure and cause
-in `signoff/pending`, as is the own `check-clocks` miss. The RTL is frozen at commit f9dea33.
+The block is **not signed off**. The last full run (commit 531efb0, from an empty build folder in a fresh clone:
+`make route`, then `make signoff` at eight threads) routed the block with no router violation and ran every own
+check, which all pass, and the full `signoff run` in both modes at SS, TT and FF (run SO5). signoff ended in
+SIGNOFF FAIL: 22 checks pass. Test-mode hold and removal, the clock slew of four reset-synchronizer flops and the
+die area miss, each with its row in `signoff/pending`. `rtl` and `ir` met their limits and failed only on pending rows
+left from the previous run, `crossings` on two entries that the one-clock test budgets and the new register names made
+stale, and `record` on the figures recorded from SO1. Those rows, entries and figures are corrected after SO5; a
+`crossings` run on F2 with the corrected entries is recorded in `runs/r07_closure.rst`.
+The RTL is frozen at f9dea33 with one change since, the W1 fix in f3b5b9c.
 
 ## Targets and results
 
-Figures from the RTL of commit f9dea33 and the flow of commits 302e076 and db4e7e3 (runs P7 to SO4 in
-`runs/runs.rst`). Timing, power and IR that involve the fakeram macros rest on their typical-only models and are
-estimates.
+Figures from run SO5 on the final database F2 of commit 531efb0 unless the row names another run (records in
+`runs/`). Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, both modes, SS with 5% OCV | slack >= 0 at 0.941 ns | +18.7 ps | signoff SO1 |
-| hold, both modes, SS, TT and FF | slack >= 0 | -1.1 ps at FF in `func` (6 scan inputs); -225 ps in `shift` (475 endpoints) | signoff SO1 |
-| `clk_core` skew and insertion, with `clk_cfg` | 80 ps, 420 ps | 80.6 ps and 399.2 ps with the macros (59.2 ps and 377.8 ps for the registers) | `make check-clocks`, F1 |
-| `clk_cfg` leaf mean against `clk_core` | within 40 ps in both modes | -3.9 ps at SS, -2.4 ps at FF, in `func` and `shift` | `make check-clocks`, F1 |
-| lane clock skew and insertion | 80 ps, 350 ps | 33.6 ps and 159.3 ps, worst lane | `make check-clocks`, F1 |
-| Gray pointer buses | 200 ps spread, 600 ps launch to first synchronizer | 22.9 ps and 114.9 ps, worst bus | `make check-gray`, F1 |
-| clock trunk on M5 to M7 | the trunk | 93.0% of 7,286 um of trunk wire | `scripts/report_clock_layers.py`, D1 |
+| setup, both modes, SS with 5% OCV | slack >= 0 at 0.941 ns | +6.7 ps in `func`, +268.9 ps in `shift` | signoff SO5 |
+| hold, both modes, SS, TT and FF | slack >= 0 | `func`: +0.9 ps (FF); `shift`: -0.8 ps SS, -1.6 ps TT, -6.6 ps FF on one or two lane-reset endpoints | signoff SO5 |
+| removal, both modes | slack >= 0 | `func` +32.5 ps; `shift` -29.1 ps at SS on `core_rst_n` to its synchronizer | signoff SO5 |
+| `clk_core` skew and insertion, with `clk_cfg` and the macros | 80 ps, 420 ps | 59.0 ps and 371.0 ps at SS | `make check-clocks`, F2 |
+| `clk_cfg` leaf mean against `clk_core` | within 40 ps in both modes | -14.9 ps at SS, -8.1 ps at FF, in `func` and `shift` | `make check-clocks`, F2 |
+| lane clock skew and insertion | 80 ps, 350 ps | 28.2 ps and 157.2 ps, worst lane | `make check-clocks`, F2 |
+| clock pin slew at TT | 60 ps | 66.2 ps on four `u_lane_rst_sync` flops, all other pins under | signoff SO5 |
+| Gray pointer buses | 200 ps spread, 600 ps launch to first synchronizer | 7.9 ps and 104.9 ps, worst bus | `make check-gray`, F2 |
+| clock trunk on M5 to M7 | the trunk | 94.1% of the trunk wire | `scripts/report_clock_layers.py`, F2 |
 | segment start to first sample | 17 cycles, fixed | 17 for every segment | signoff bench |
 | throughput | one word per cycle | 1000 words per thousand cycles | signoff bench |
-| lane skew | three words, no lost or repeated word | no loss at three words with four unrelated lane phases | `test=lanes` |
-| SLVT share | at most 32% of cells | 0.5% | `make check-vt`, F1 |
-| static IR drop | 3% per rail | 4.70% on VDD, 3.43% on VSS, both in the predistorter column | signoff SO1 |
-| utilization | 52% at the start | 52.0% at floorplan, 58% routed | P7, F1 |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, signoff `routing` and `drc` pass | G2, D1, SO1 |
-| size | about 53,000 cells | 55,289 cells at synthesis (51,124 logic cells), 4% over the plan | signoff SO1 |
-| power at TT | | 55.95 mW on the workload | signoff SO1 |
+| lane skew | three words, no lost or repeated word | no loss at three words with four unrelated lane phases; aligned at 4.5 words | `test=lanes`, `test=lane_skew` |
+| SLVT share | at most 32% of cells | 0.6% | `make check-vt`, F2 |
+| static IR drop | 3% per rail | 1.96% on VDD, 1.88% on VSS, worst at the predistorter macros | signoff SO5 |
+| die area | 20,720 um2 (outline at RTL freeze) | 20,890 um2 | signoff SO5 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, signoff `routing`, `drc` and `lvs` pass | G3, D2, SO5 |
+| size | about 53,000 cells | 55,530 cells at synthesis (51,272 logic cells), 5% over the plan | signoff SO5 |
+| power at TT | | 56.4 mW on the workload | signoff SO5 |
 
 ## Closed and open
 
 Closed:
 
-- full RTL at size, the reference model and the self-checking bench; signoff's `lock`, `design`, `bench`,
-  `coverage` (lines 100%, branches 99.1%) and `mutants` pass, and `gatesim` passes on the synthesized and the final
-  netlist. RTL freeze is declared in the specification.
-- the layout: scan (12 chains), the clock trees with the macros hung on register leaves and the trunk on M5 to M7,
-  detailed routing with no violation, fill, GDS. signoff's `equiv`, `structure`, `crossings`, `placement`, `macros`,
-  `grid`, `routing`, `power`, `drc`, `lvs`, `corners`, `parasitics`, `electrical`, `sdc`, `constrained`, `exceptions`
-  and `goals` pass (SO1).
+- full RTL at size, the reference model and the self-checking bench with 11 runs; signoff's `lock`, `design`,
+  `bench`, `coverage` (lines 100%, branches 99.1%), `mutants`, `gatesim` (synthesized and final netlists), `equiv` and
+  `rtl` (every RTL register now pairs with a netlist register of its name) pass.
+- the layout: scan (12 chains), the clock trees with a tap buffer and a pin buffer for each macro clock pin and the
+  trunk on M5 to M7, hold repaired with one corner loaded per session in both modes, detailed routing with no
+  violation, fill, GDS. signoff's `structure`, `placement`, `macros`, `grid`, `routing`, `power`, `ir`, `drc`, `lvs`,
+  `corners`, `parasitics`, `electrical`, `sdc`, `constrained` and `exceptions` pass (SO5).
 - the project's own checks: `check-floorplan`, `check-sdc`, `check-xprop`, `check-scan` (all 12 chains on the final
-  netlist), `check-vt` and `check-gray` pass; each was seen failing on a bad input.
-- the plan review, the review of the changed plan and the later cases, each with its covering run in
-  `doc/design_review.rst`.
+  netlist), `check-vt`, `check-clocks` and `check-gray` pass on F2; each was seen failing on a bad input.
+- the hand-off views by `make views` (LEF, netlists, SPEF, stand-alone SDC per mode and corner, Liberty models), with
+  the models compared to the flat block by `make check-model` (run V1 in `runs/r06_views.rst`, repeated on F2).
+- the design review's findings with their covering runs, and W1 to W7 with their outcome, in
+  `doc/design_review.rst`; the integration notes in `doc/integration.rst`.
 
 Open, each with its row in `signoff/pending`:
 
-- hold at FF in `func`: -1.1 ps on six scan inputs. The ECO stage (`make eco`) repairs it, but its detailed route
-  does not converge yet (run E1), so the final views come from the routed database.
-- test mode: 475 hold misses down to -225 ps, 362 of them from `scan_en`. Each test-mode port budget is given for
-  every clock, and the timer pairs a lane clock's budget with `clk_core` registers; the budgets must be split by the
-  clock of the registers they feed. The reset ports also reach the reset synchronizers 54 ps too early for removal,
-  which the ECO's test-mode round was to delay.
-- clock pin slew at TT: 71.4 ps against 60 on four registers whose leaf also carries two predistorter macros, and
-  `check-clocks`: 80.6 ps of `clk_core` skew with the macros, since the pattern macro sits 37 um from its leaf
-  driver. The ECO gives each macro a buffer of its own.
-- IR drop of 4.7% on VDD and 3.4% on VSS in the predistorter column, which points at the grid over that column;
-  no run has tested that yet.
-- signoff's `rtl` check: 2,807 RTL registers find no register of the same name in the final netlist, and the proof
-  fails on the registers they feed. The cause is not found; `equiv` and `gatesim` pass.
-- three mutants survive that change no output the specification fixes; the specification says why.
-- two lane weaknesses listed as W1 and W2 in `doc/design_review.rst`.
-- the hand-off views (LEF, Liberty timing model, the netlist and SPEF by target) are not built by make yet.
+- test-mode removal: -29.1 ps at SS on `core_rst_n` to its synchronizer, which the flow's own test-mode sessions read
+  as met. A suspect is the kit clock gate's test-enable condition, which the flow reads as it is.
+- test-mode hold: -0.8 to -6.6 ps on one or two lane-reset endpoints; the ECO rounds repair them, but they do not yet
+  finish within a sign-off run.
+- clock pin slew of 66.2 ps at TT on the four `u_lane_rst_sync` flops, which the port-register balancing moved onto a
+  leaf 100 um away.
+- die area 20,890 um2 against the frozen 20,720 um2: the floorplan still sizes the core from the cell area.
+- `make check-model`: the AXI input hold arcs of the SS models read 28.8 ps pessimistic against a 28 ps tolerance.
+- the ECO stage (`make eco`): in its latest scratch run its detailed route reached 0 violations in 56 minutes, too slow
+  for a sign-off run, and the final views come from the routed database.
+- three mutants survive that change no output the specification fixes; W6 and W7 have no fix.
+- signoff `crossings` (two entries the test-mode budgets and the new register names made stale) and `record` are
+  corrected in `signoff/txdsp.toml` and `runs/signoff.csv` after SO5 and were not rerun in a full run.
 
 ## Tools
 
@@ -87,14 +92,17 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs signoff's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, floorplan and placement with
-the floorplan, scan and constraint checks, and `signoff run --early` on the placed database. `bash .ci/run` passed in a
-fresh clone of commit 9243a96 in about 25 minutes (run P8).
+It runs signoff's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, floorplan and placement, and
+then the floorplan and constraint checks and `signoff run --early` side by side on the placed database. A cold run of
+commit 711a394 took 23.6 minutes in a fresh clone; `.ci/run` keeps its build folder under `/var/cache/txdsp-ci`, keyed
+by the tool versions, the kit and the thread count.
 
-`make signoff` builds the block to GDS and runs every own check and the full `signoff run`; it takes about three
-hours at eight threads. Stage targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make final`, `make eco`. Own checks: `make check-floorplan`, `make check-sdc`, `make check-xprop`, `make check-scan`,
-`make check-vt`, `make check-clocks`, `make check-gray`; the last four take `CHECK_DB=` for another database.
-`make power-sources` writes the bump feed points into `signoff/txdsp.toml`.
-`python3 model/gen_cases.py` regenerates `tests/cases/`. Build products go to `build/`, which may be a link to a
-folder elsewhere.
+`make signoff` builds the block to GDS and runs every own check and the full `signoff run`. In SO5 the stages from
+the clock tree to the final views took about 2 hours 40 minutes at eight threads, 1 hour 45 minutes of it in detailed
+routing, and the own checks and the sign-off run 45 minutes. `make views` writes the
+hand-off views into `build/txdsp/views/` and `make check-model` compares the timing models with the flat block. Stage
+targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco`. Own checks:
+`make check-floorplan`, `make check-sdc`, `make check-xprop`, `make check-scan`, `make check-vt`, `make check-clocks`,
+`make check-gray`; the last four take `CHECK_DB=` for another database. `make power-sources` writes the bump feed points
+into `signoff/txdsp.toml`. `python3 model/gen_cases.py` regenerates `tests/cases/`. Build products go to `build/`,
+which may be a link to a folder elsewhere.
