@@ -233,3 +233,11 @@ Causes of what is still open:
 The ECO stage was reworked in scratch runs beside this one (four rounds, one mode and corner each, rerouting only the
 nets a round touches). Its latest scratch round routed to 0 violations in 56 minutes at four threads on a shared
 machine, but its own wire check found 45 untouched nets rerouted, and it is not yet part of ``make signoff``.
+
+Sign-off runs SO6 and R1
+------------------------
+
+With the stale pending rows removed and the crossing entries corrected (commit d7e34ff), ``signoff run --record`` on
+the same F2 build (SO6) ended in SIGNOFF OPEN with 25 checks passed and ``slack``, ``clocks`` and ``goals`` open, and
+wrote ``runs/signoff.csv``. ``signoff run --release`` on it (R1, run beside SO6 at six cores) ended in SIGNOFF FAIL
+with 26 checks passed and ``slack``, ``clocks`` and ``goals`` failed, as the release bars fail every open item.

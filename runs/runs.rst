@@ -200,6 +200,15 @@ that rest on the fakeram models are estimates.
      -
      - drc pass
      - 22 checks pass
+   * - SO6, R1
+     - f3b5b9c
+     - signoff --record and --release on F2, configuration of d7e34ff
+     - +6.7
+     - 0
+     - -6.6 (test mode)
+     -
+     - drc pass
+     - SIGNOFF OPEN (25 pass); R1 SIGNOFF FAIL (26 pass)
    * - V1
      - f9dea33
      - make views on F1

@@ -1,16 +1,16 @@
 name,figure,value
 txdsp,bench_segment_latency_cycles,17
 txdsp,bench_words_per_kcycle,1000
-txdsp,cell_area_um2,8818.52
-txdsp,core_area_um2,19489.1
-txdsp,die_area_um2,20719
+txdsp,cell_area_um2,8940.31
+txdsp,core_area_um2,19654.7
+txdsp,die_area_um2,20889.6
 txdsp,excepted_endpoints,873
 txdsp,exceptions,24
-txdsp,hold_slack_ns,-0.22526
+txdsp,hold_slack_ns,-0.02913
 txdsp,max_delays_ns,0.6
 txdsp,period_ns,0.941176
-txdsp,power_mw,55.9501
-txdsp,setup_slack_ns,0.018667
-txdsp,synth_cells,55289
-txdsp,timed_endpoints,39610
-txdsp,wire_length_um,317314
+txdsp,power_mw,56.4029
+txdsp,setup_slack_ns,0.006654
+txdsp,synth_cells,55530
+txdsp,timed_endpoints,40022
+txdsp,wire_length_um,328836

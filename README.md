@@ -15,8 +15,9 @@ check, which all pass, and the full `signoff run` in both modes at SS, TT and FF
 SIGNOFF FAIL: 22 checks pass. Test-mode hold and removal, the clock slew of four reset-synchronizer flops and the
 die area miss, each with its row in `signoff/pending`. `rtl` and `ir` met their limits and failed only on pending rows
 left from the previous run, `crossings` on two entries that the one-clock test budgets and the new register names made
-stale, and `record` on the figures recorded from SO1. Those rows, entries and figures are corrected after SO5; a
-`crossings` run on F2 with the corrected entries is recorded in `runs/r07_closure.rst`.
+stale, and `record` on the figures recorded from SO1. With those rows, entries and figures corrected (commit
+d7e34ff), a second full `signoff run --record` on the same build (run SO6) ended in SIGNOFF OPEN: 25 checks pass, and
+`slack`, `clocks` and `goals` are open, each item on its pending row. `runs/signoff.csv` is recorded from SO6.
 The RTL is frozen at f9dea33 with one change since, the W1 fix in f3b5b9c.
 
 ## Targets and results
@@ -78,6 +79,30 @@ Open, each with its row in `signoff/pending`:
 - three mutants survive that change no output the specification fixes; W6 and W7 have no fix.
 - signoff `crossings` (two entries the test-mode budgets and the new register names made stale) and `record` are
   corrected in `signoff/txdsp.toml` and `runs/signoff.csv` after SO5 and were not rerun in a full run.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its block was built by `make signoff` and `make views` from an empty build
+folder in a fresh clone at 531efb0 (runs C3 to F2, SO5 and the views). The commits after 531efb0 change only the
+sign-off configuration, the pending list, the run records and the documents, none of which a build stage reads, so
+the release commit rebuilds the same block. At the release configuration the full sign-off run SO6 ended in SIGNOFF
+OPEN, and `signoff run --release` (run R1) ended in SIGNOFF FAIL with 26 checks passed, since the release bars allow
+nothing open. The block is therefore released **not signed off**.
+
+Signed off in release 1.0: function (bench, coverage, mutants, gate simulation on both netlists, equivalence, the
+`rtl` check), crossings, setup in both modes at every corner (+6.7 ps in `func` at SS), hold in `func` at every
+corner (+0.9 ps at FF), clock skew, insertion and port skew, static IR drop (1.96%), power, placement, routing, DRC,
+LVS, parasitics, electrical rules, constraints and exceptions, and every own check.
+
+Open in release 1.0, with the best figure:
+
+| item | limit | best figure | run |
+|---|---|---|---|
+| test-mode removal, `core_rst_n` to its synchronizer | slack >= 0 | -29.1 ps at SS, 6 endpoints | SO5, SO6 |
+| test-mode hold, lane reset paths | slack >= 0 | -6.6 ps at FF, 2 endpoints | SO5, SO6 |
+| clock pin slew at TT, four `u_lane_rst_sync` flops | 60 ps | 66.2 ps | SO5, SO6 |
+| die area | 20,720 um2 | 20,890 um2 | SO5, SO6 |
+| timing model, AXI input hold at SS | within 28 ps of the flat block | 28.8 ps pessimistic | views on F2 |
 
 ## Tools
 
