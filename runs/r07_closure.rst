@@ -241,3 +241,11 @@ With the stale pending rows removed and the crossing entries corrected (commit d
 the same F2 build (SO6) ended in SIGNOFF OPEN with 25 checks passed and ``slack``, ``clocks`` and ``goals`` open, and
 wrote ``runs/signoff.csv``. ``signoff run --release`` on it (R1, run beside SO6 at six cores) ended in SIGNOFF FAIL
 with 26 checks passed and ``slack``, ``clocks`` and ``goals`` failed, as the release bars fail every open item.
+
+Views on F2
+-----------
+
+``make -j2 views check-model`` ran in the same clone on F2. Every written SDC read back to its source session's figures
+(17 group and 754 port figures in each of the six files). The model check repeated V1: ``func`` and ``shift`` at SS
+fail on the AXI input hold, which reads 28.8 ps pessimistic against the 28 ps tolerance (setup 19.3 ps pessimistic),
+and every other group agrees within 5 ps at SS, TT and FF. It stays a listed miss.
