@@ -200,6 +200,15 @@ that rest on the fakeram models are estimates.
      -
      - drc pass
      - 22 checks pass
+   * - P9
+     - f3b5b9c
+     - placement, clean clone of aececc5
+     -
+     -
+     -
+     -
+     -
+     - ``bash .ci/run`` passed in 19 minutes
    * - SO6, R1
      - f3b5b9c
      - signoff --record and --release on F2, configuration of d7e34ff

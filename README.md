@@ -118,9 +118,9 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs signoff's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, floorplan and placement, and
-then the floorplan and constraint checks and `signoff run --early` side by side on the placed database. A cold run of
-commit 711a394 took 23.6 minutes in a fresh clone; `.ci/run` keeps its build folder under `/var/cache/txdsp-ci`, keyed
-by the tool versions, the kit and the thread count.
+then the floorplan and constraint checks and `signoff run --early` side by side on the placed database. `bash .ci/run`
+passed in a fresh clone of commit aececc5 with an empty HOME and a new build folder in 19 minutes (run P9). `.ci/run`
+keeps its build folder under `/var/cache/txdsp-ci`, keyed by the tool versions, the kit and the thread count.
 
 `make signoff` builds the block to GDS and runs every own check and the full `signoff run`. In SO5 the stages from
 the clock tree to the final views took about 2 hours 40 minutes at eight threads, 1 hour 45 minutes of it in detailed
