@@ -230,22 +230,17 @@ Causes of what is still open:
   pointer apart. Both entries are corrected in ``signoff/txdsp.toml``, and ``signoff run --only crossings`` on F2 with
   them passed (the ``lane_rst_n_*`` entry is listed with its reason and not verified, as the scheme ``other`` is).
 
-The ECO stage was reworked in scratch runs beside this one (four rounds, one mode and corner each, rerouting only the
-nets a round touches). Its latest scratch round routed to 0 violations in 56 minutes at four threads on a shared
-machine, but its own wire check found 45 untouched nets rerouted, and it is not yet part of ``make signoff``.
+The ECO stage was reworked in scratch runs beside this one, on a copy of F1's routed database at four threads. E1 had
+rerouted everything because the ECO session extracted parasitics before its edits, and that rewrites every net's wire
+and drops the router's patches (105,341 patches before, 391 after; one 20 x 20 um window went from 16 DRC markers to
+29,047). Filler removal, the guides and the macro buffer moves were ruled out. Now extraction runs in a child session
+on a copy, each round loads one mode at one corner, the wires of changed nets are destroyed, nets within 3 um of an
+edit stay in view, and the other 52,044 nets have their wires and guides set aside for the route and put back.
 
-Sign-off runs SO6 and R1
-------------------------
-
-With the stale pending rows removed and the crossing entries corrected (commit d7e34ff), ``signoff run --record`` on
-the same F2 build (SO6) ended in SIGNOFF OPEN with 25 checks passed and ``slack``, ``clocks`` and ``goals`` open, and
-wrote ``runs/signoff.csv``. ``signoff run --release`` on it (R1, run beside SO6 at six cores) ended in SIGNOFF FAIL
-with 26 checks passed and ``slack``, ``clocks`` and ``goals`` failed, as the release bars fail every open item.
-
-Views on F2
------------
-
-``make -j2 views check-model`` ran in the same clone on F2. Every written SDC read back to its source session's figures
-(17 group and 754 port figures in each of the six files). The model check repeated V1: ``func`` and ``shift`` at SS
-fail on the AXI input hold, which reads 28.8 ps pessimistic against the 28 ps tolerance (setup 19.3 ps pessimistic),
-and every other group agrees within 5 ps at SS, TT and FF. It stays a listed miss.
+A round of 21 hold buffers (23 endpoints at FF, 42 nets touched) routed to 0 violations in 44 to 47 minutes in each of
+five runs (162, 115, 112, 1, 0 markers by pass), pin access alone taking about 10 minutes. The round's own check then
+failed it: the router had rerouted 45 in-view nets, clock nets among them, into 2,281 conflicts with the set-aside
+wires, so it wrote no database. ``make eco`` therefore fails at its first round, and the final views come from the
+routed database. Marking the set-aside nets special stopped the router on DRT-0218 and, once, in a segfault. The check
+was seen to fail on one marker, on 43 open nets and on 441 conflicts injected into copies of the script. Not run: the
+other three rounds, the retry for unreachable pins (DRT-1231), and sign-off on any ECO output.

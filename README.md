@@ -74,8 +74,9 @@ Open, each with its row in `signoff/pending`:
   leaf 100 um away.
 - die area 20,890 um2 against the frozen 20,720 um2: the floorplan still sizes the core from the cell area.
 - `make check-model`: the AXI input hold arcs of the SS models read 28.8 ps pessimistic against a 28 ps tolerance.
-- the ECO stage (`make eco`): in its latest scratch run its detailed route reached 0 violations in 56 minutes, too slow
-  for a sign-off run, and the final views come from the routed database.
+- the ECO stage (`make eco`): its rounds now keep the untouched wires, and a 21-buffer round routed to 0 violations in
+  about 45 minutes, but the round's own check fails it on 45 rerouted nearby nets, so `make eco` stops at its first
+  round and the final views come from the routed database (`runs/r07_closure.rst`).
 - three mutants survive that change no output the specification fixes; W6 and W7 have no fix.
 - signoff `crossings` (two entries the test-mode budgets and the new register names made stale) and `record` are
   corrected in `signoff/txdsp.toml` and `runs/signoff.csv` after SO5 and were not rerun in a full run.
