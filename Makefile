@@ -54,6 +54,16 @@ $(BUILD)/kit/.done:
 	@cp $(KIT_LEFS) $(BUILD)/kit/lef/
 	@touch $@
 
+# Every timing session reads the sequential files from copies whose clock gates carry no test-
+# enable condition (flow/lib/gate_condition.awk), as sign-off reads them.
+KIT_TIMING_LIBS := $(foreach corner,$(KIT_CORNERS),$(foreach flavor,LVT SLVT RVT,\
+                     $(BUILD)/kit/timing/asap7sc7p5t_SEQ_$(flavor)_$(corner)_nldm_220123.lib))
+
+$(BUILD)/kit/timing/%.lib: flow/lib/gate_condition.awk | $(BUILD)/kit/.done
+	@mkdir -p $(@D)
+	awk -f flow/lib/gate_condition.awk $(BUILD)/kit/lib/$*.lib > $@.tmp
+	mv $@.tmp $@
+
 # STAMPS
 # A stage reruns only when the hash of its inputs changes. The stamp is rewritten only then,
 # so a file that was touched but not changed reruns nothing.
@@ -84,7 +94,7 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
 	$(PYTHON) flow/lib/synth_summary.py $(BUILD)/reports/1_synth_stat.json | tee $(BUILD)/reports/1_synth_summary.txt
 
 # FLOORPLAN
-FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/txdsp/setup.tcl flow/lib/kit.tcl flow/stages/floorplan.tcl \
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/txdsp/setup.tcl flow/lib/kit.tcl flow/lib/gate_condition.awk flow/stages/floorplan.tcl \
                     flow/txdsp/floorplan.tcl flow/txdsp/pdn.tcl
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -96,7 +106,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan.sha
 	$(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/stages/floorplan.tcl
 
 # PLACEMENT
-PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/txdsp/setup.tcl flow/lib/kit.tcl flow/lib/report.tcl $(SDC_FUNC) \
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb flow/txdsp/setup.tcl flow/lib/kit.tcl flow/lib/gate_condition.awk flow/lib/report.tcl $(SDC_FUNC) \
                 flow/stages/place.tcl flow/stages/scan_swap.tcl flow/stages/scan_stitch.tcl flow/lib/layout_image.py
 
 place: $(BUILD)/3_place.odb
@@ -124,10 +134,10 @@ define check_sdc
 	done
 endef
 
-check-floorplan:
+check-floorplan: | $(KIT_TIMING_LIBS)
 	$(check_floorplan)
 
-check-sdc:
+check-sdc: | $(KIT_TIMING_LIBS)
 	$(check_sdc)
 
 ci-flow: place

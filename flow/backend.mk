@@ -3,7 +3,11 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT    := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS  ?= -j 8
-STAGE_LIBS     := flow/txdsp/setup.tcl flow/lib/kit.tcl flow/lib/corners.tcl flow/lib/report.tcl $(SDC_FUNC)
+STAGE_LIBS     := flow/txdsp/setup.tcl flow/lib/kit.tcl flow/lib/gate_condition.awk flow/lib/corners.tcl flow/lib/report.tcl $(SDC_FUNC)
+
+# Every stage after synthesis reads the timing copies of the kit's sequential files.
+$(addprefix $(BUILD)/stamps/,floorplan.sha place.sha tree.sha cts.sha route.sha fill.sha final.sha \
+  eco_func_slow.sha eco_func_fast.sha eco_shift_slow.sha eco_shift_fast.sha): | $(KIT_TIMING_LIBS)
 
 # CLOCK TREE
 # The tree is saved before timing repair, so that balancing and repair can run again alone.

@@ -9,10 +9,10 @@ check-clocks check-gray: CHECK_DB = $(BUILD)/6_final.odb
 endif
 CHECK_SPEF ?= $(BUILD)/6_final.spef
 
-check-clocks:
+check-clocks: | $(KIT_TIMING_LIBS)
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/check_clocks.tcl
 
-check-gray:
+check-gray: | $(KIT_TIMING_LIBS)
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/check_gray.tcl

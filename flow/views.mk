@@ -18,26 +18,15 @@ PHYSICAL_VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v .pg.v .spef) $(VIEW
 VIEW_SDCS      := $(foreach scene,$(VIEW_SCENES),$(VIEWS_DIR)/$(DESIGN)_$(scene).sdc)
 VIEW_LIBS      := $(foreach scene,$(VIEW_MODELS),$(VIEWS_DIR)/$(DESIGN)_$(scene).lib)
 VIEW_READBACKS := $(foreach scene,$(VIEW_SCENES),$(VIEWS_DIR)/reports/$(scene)_readback.tsv)
-VIEWS_SEQ_LIBS := $(foreach corner,$(KIT_CORNERS),$(foreach flavor,LVT SLVT RVT,\
-                    $(VIEWS_DIR)/lib/asap7sc7p5t_SEQ_$(flavor)_$(corner)_nldm_220123.lib))
+VIEWS_SEQ_LIBS := $(KIT_TIMING_LIBS)
 
 views: $(PHYSICAL_VIEWS) $(VIEW_SDCS) $(VIEW_READBACKS) $(VIEW_LIBS)
 
 # CLOCK GATES
-# The kit's clock gates carry the condition (ENA) + (!ENA * SE) on their falling CLK to GCLK arc,
-# and OpenSTA then passes no edge through a gate whose test enable is held at 1. Sign-off times
-# those registers. In test mode the condition moves the clock arrivals behind the gates (at SS,
-# hold -92.3 ps with it and -51.5 ps without, removal -40.9 and -54.1 ps), so the timing sessions
-# read copies of the sequential files that lack it, once per gate.
-$(VIEWS_DIR)/lib/%.lib: $(BUILD)/kit/lib/%.lib | $(BUILD)/kit/.done
-	@mkdir -p $(@D)
-	awk '/^  cell \(/ { gate = /cell \(ICG/; gates += gate } \
-	  gate && previous ~ /timing_type : combinational_fall;/ && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { \
-	    dropped++; previous = $$0; next } \
-	  { previous = $$0; print } \
-	  END { if (!gates || dropped != gates) { print FILENAME ": " dropped " conditions for " gates " gates" > "/dev/stderr"; exit 1 } }' \
-	  $< > $@.tmp
-	mv $@.tmp $@
+# The timing sessions read the kit's sequential files without the clock gates' test-enable
+# condition, as every timing session of the flow does (flow/lib/gate_condition.awk). The condition
+# moves the clock arrivals behind the gates in test mode: on F1 at SS, hold -92.3 ps with it and
+# -51.5 ps without, removal -40.9 and -54.1 ps.
 
 # PHYSICAL VIEWS
 # LEF abstract, netlists with and without the physical-only cells, and the parasitics.

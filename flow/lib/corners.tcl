@@ -12,7 +12,7 @@ proc read_corner_libs {{corners {slow fast}}} {
     }
     foreach flavor $vt_flavors {
       foreach lib [lsort [glob $kit_dir/lib/asap7sc7p5t_*_${flavor}_${kit_corner}_*.lib]] {
-        read_liberty -corner $name $lib
+        read_liberty -corner $name [timing_lib $lib]
       }
     }
     foreach lib $macro_libs {

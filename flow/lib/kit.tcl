@@ -6,6 +6,15 @@ proc read_kit_lefs {} {
   }
 }
 
+# The file a timing session reads for a kit Liberty file: the sequential ones come from the copies
+# whose clock gates carry no test-enable condition (flow/lib/gate_condition.awk).
+proc timing_lib {lib} {
+  if {[string match asap7sc7p5t_SEQ_* [file tail $lib]]} {
+    return [file join $::kit_dir timing [file tail $lib]]
+  }
+  return $lib
+}
+
 proc read_kit_libs {} {
   global stdcell_libs macro_libs
 
@@ -14,7 +23,7 @@ proc read_kit_libs {} {
 
   # Standard cells first, so that their units (ps, fF) become the session's.
   foreach lib [concat $stdcell_libs $macro_libs] {
-    read_liberty $lib
+    read_liberty [timing_lib $lib]
   }
 }
 

@@ -37,7 +37,7 @@ set kit_corner [dict get {slow SS fast FF} $corner]
 define_corners $corner
 foreach flavor $vt_flavors {
   foreach lib [lsort [glob $kit_dir/lib/asap7sc7p5t_*_${flavor}_${kit_corner}_*.lib]] {
-    read_liberty -corner $corner $lib
+    read_liberty -corner $corner [timing_lib $lib]
   }
 }
 foreach lib $macro_libs {

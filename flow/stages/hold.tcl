@@ -19,14 +19,6 @@ if {$mode eq "func"} {
   set_false_path -from $scan_enable
 }
 
-# With scan_mode held at 1 the timer passes no rising edge through the clk_cfg gate, so clk_cfg
-# counts from the gate's output and its paths to and from clk_core read some 200 ps of false hold
-# miss. Sign-off times that gate, and those paths are left out of this session only.
-if {$mode eq "shift"} {
-  set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-}
-
 set before [worst_slack -min]
 
 # The margin covers the change from placement estimates to extracted wires, which took 6 ps of

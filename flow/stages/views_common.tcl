@@ -10,15 +10,15 @@ if {[info exists ::env(VIEWS_MODE)]} {
   set scene ${mode}_$corner
 }
 
-# One corner of the kit, flops and clock gates from the views folder's copies of the SEQ files,
+# One corner of the kit, flops and clock gates from the build's timing copies of the SEQ files,
 # whose clock gate arcs carry no when condition. The macros have only their typical view.
 proc read_view_libs {corner} {
-  global kit_dir vt_flavors macro_libs views_dir
+  global kit_dir vt_flavors macro_libs
   suppress_msg 1111 1212
   foreach flavor $vt_flavors {
     foreach lib [lsort [glob $kit_dir/lib/asap7sc7p5t_*_${flavor}_${corner}_*.lib]] {
       if {[string match *_SEQ_* [file tail $lib]]} {
-        set lib $views_dir/lib/[file tail $lib]
+        set lib $kit_dir/timing/[file tail $lib]
       }
       read_liberty $lib
     }

@@ -23,7 +23,9 @@ for {set count 0} {$count < 4 && $offset < -20.0} {incr count} {
 # A register on a port path must be clocked within 30 ps of its clock's mean, and the merge
 # registers hang on an early leaf. Every port register more than 20 ps off is moved to the
 # nearest leaf of its own gate whose registers are clocked within 5 ps of the mean. A leaf takes
-# at most four, because a heavier load would move its own registers off the mean.
+# at most four, because a heavier load would move its own registers off the mean, and only within
+# 30 um of the register, because a longer leaf wire breaks the clock pin slew limit (66.2 ps at TT
+# on four reset synchronizer flops moved 100 um in F2).
 proc tree_domain {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver ""
@@ -51,6 +53,7 @@ proc net_driver_location {net} {
 }
 
 set block [ord::get_db_block]
+set leaf_reach [expr {30.0 * [$block getDbUnitsPerMicron]}]
 set latencies [::register_clock::latencies [::register_clock::macros]]
 set registers [port_registers]
 set moved 0
@@ -95,20 +98,22 @@ dict for {clock pins} $latencies {
       }
       lassign [net_driver_location $net] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
+      if {$distance <= $leaf_reach && $distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
     if {$best eq ""} {
+      puts [format "clock: %s is %.1f ps off the %s mean, and no free leaf near the mean lies within 30 um" \
+        $name [expr {$latency - $mean}] $clock]
       continue
     }
     $iterm disconnect
     $iterm connect $best
     dict incr taken $best
     incr moved
-    puts [format "clock: %s, %.1f ps off the %s mean, moved to %s" $name [expr {$latency - $mean}] \
-      $clock [$best getName]]
+    puts [format "clock: %s, %.1f ps off the %s mean, moved to %s, %.1f um away" $name \
+      [expr {$latency - $mean}] $clock [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 }
 estimate_parasitics -placement

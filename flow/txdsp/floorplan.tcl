@@ -20,7 +20,9 @@ proc macros_of {master} {
 }
 
 # DIE
-# The core holds the synthesized cells and the macros at the planned utilization.
+# The outline was frozen with the RTL: the core that the first synthesis gave at the planned
+# utilization and aspect, 152.928 x 127.440 um, a die of 157.248 x 131.760 um. Later netlists
+# keep it, and the utilization they reach is reported.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,11 +34,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# The height is a whole number of row pairs, so that the rails are symmetric.
-set row_pair 0.54
-set core_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
-set core_height [expr {round($core_height / $row_pair) * $row_pair}]
-set core_width [expr {round($core_aspect * $core_height / 0.054) * 0.054}]
+# The height is a whole number of row pairs, so that the rails are symmetric, and the width a
+# whole number of sites.
+set core_width 152.928
+set core_height 127.440
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
