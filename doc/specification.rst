@@ -659,7 +659,8 @@ synthesis. Until that run we use this estimate:
 - 9,424 um2 / 0.52 = 18,120 um2, a core of about 148 x 123 um.
 
 The first synthesis gave 55,289 cells, 4% over the planned 53,000, and the outline was fixed from it at 157.248 x
-131.760 um (a core of 152.928 x 127.440 um), 20,720 um2 of die. The outline is frozen with the RTL. The sign-off limit of
+131.760 um (a core of 152.928 x 127.440 um), 20,720 um2 of die. The outline is frozen with the RTL, and the floorplan
+takes it as fixed whatever the cell area of a later synthesis (52.6% at the floorplan of F3). The sign-off limit of
 106,000 cells is a ceiling against a runaway synthesis, not a size target.
 
 The regions follow the data flow:

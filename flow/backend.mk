@@ -34,14 +34,18 @@ $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.sha
 	$(OPENROAD) -log $(BUILD)/logs/4_2_setup.log flow/stages/cts_repair.tcl
 	cp $(BUILD)/4_2_setup.odb $(BUILD)/4_3_hold.odb
 	for round in $(HOLD_ROUNDS); do \
-	  HOLD_MODE=$${round%:*} HOLD_CORNER=$${round#*:} HOLD_SOURCE=$(BUILD)/4_3_hold.odb \
+	  HOLD_STAGE=tree HOLD_MODE=$${round%:*} HOLD_CORNER=$${round#*:} HOLD_SOURCE=$(BUILD)/4_3_hold.odb \
 	    HOLD_TARGET=$(BUILD)/4_3_hold.odb $(OPENROAD) -log $(BUILD)/logs/4_3_hold_$${round%:*}_$${round#*:}.log \
 	    flow/stages/hold.tcl || exit 1; \
 	done
 	$(OPENROAD) -log $(BUILD)/logs/4_cts.log flow/stages/cts_finish.tcl
 
 # ROUTING
-ROUTE_INPUTS := $(BUILD)/4_cts.odb $(STAGE_LIBS) flow/stages/route.tcl
+# Global route with setup and functional hold repair at both corners, then test-mode hold in each
+# corner alone on the global-route estimates, then detailed route.
+ROUTE_INPUTS := $(BUILD)/4_cts.odb $(STAGE_LIBS) flow/stages/route.tcl flow/stages/hold.tcl \
+                flow/stages/droute.tcl constraints/txdsp_shift.sdc
+GRT_HOLD_ROUNDS := shift:fast shift:slow
 
 route: $(BUILD)/5_route.odb
 
@@ -49,7 +53,14 @@ $(BUILD)/stamps/route.sha: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,,$(ROUTE_INPUTS))
 
 $(BUILD)/5_2_route.odb: $(BUILD)/stamps/route.sha
-	$(OPENROAD) -log $(BUILD)/logs/5_route.log flow/stages/route.tcl
+	$(OPENROAD) -log $(BUILD)/logs/5_1_grt.log flow/stages/route.tcl
+	cp $(BUILD)/5_1_grt.odb $(BUILD)/5_1_2_grt_hold.odb
+	for round in $(GRT_HOLD_ROUNDS); do \
+	  HOLD_STAGE=grt HOLD_MODE=$${round%:*} HOLD_CORNER=$${round#*:} HOLD_SOURCE=$(BUILD)/5_1_2_grt_hold.odb \
+	    HOLD_TARGET=$(BUILD)/5_1_2_grt_hold.odb $(OPENROAD) -log $(BUILD)/logs/5_1_2_hold_$${round%:*}_$${round#*:}.log \
+	    flow/stages/hold.tcl || exit 1; \
+	done
+	ROUTE_SOURCE=$(BUILD)/5_1_2_grt_hold.odb $(OPENROAD) -log $(BUILD)/logs/5_2_route.log flow/stages/droute.tcl
 
 # FILL
 FILL_INPUTS := $(BUILD)/5_2_route.odb $(STAGE_LIBS) flow/stages/fill.tcl flow/txdsp/fill.tcl

@@ -4,12 +4,19 @@ source flow/lib/corners.tcl
 source flow/lib/report.tcl
 
 # One mode and one corner per session, named by HOLD_MODE and HOLD_CORNER, from HOLD_SOURCE to
-# HOLD_TARGET.
+# HOLD_TARGET. HOLD_STAGE is tree (placement estimates) or grt (global-route estimates, with the
+# repaired nets routed again incrementally).
 set mode $::env(HOLD_MODE)
 set corner $::env(HOLD_CORNER)
+set stage $::env(HOLD_STAGE)
 set ::clock_tree_built 1
 load_corners $::env(HOLD_SOURCE) $mode [list $corner]
-estimate_parasitics -placement
+if {$stage eq "grt"} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+} else {
+  estimate_parasitics -placement
+}
 
 # Hold repair covers the scan chains too, so scan_en is released for it in the functional mode.
 # Its port paths are timed in test mode, where it has its own budget.
@@ -24,7 +31,17 @@ set before [worst_slack -min]
 # The margin covers the change from placement estimates to extracted wires, which took 6 ps of
 # hold from the flow's global-route figure to sign-off's on the first routed block.
 repair_timing -hold -hold_margin 10.0 -max_buffer_percent 40
-puts [format "hold %s %s: %.1f ps before, %.1f ps after" $mode $corner $before [worst_slack -min]]
+if {$stage eq "grt"} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+set after [worst_slack -min]
+puts [format "hold %s %s %s: %.1f ps before, %.1f ps after, setup %.1f ps" $stage $mode $corner $before $after \
+  [worst_slack -max]]
 report_checks -path_delay min -group_path_count 3 -format end
+if {$stage eq "grt" && $after < 0.0} {
+  error "hold $stage $mode $corner: $after ps left after repair"
+}
 
 write_db $::env(HOLD_TARGET)

@@ -24,8 +24,11 @@ foreach corner {slow fast} {
 }
 
 # REPAIR AT GLOBAL ROUTE
+# Extraction after detailed routing read 12% more slew than this estimate on the worst net of F3
+# (326.8 ps against 292.7 at FF, a BUFx10 driving 86 inputs over 25 um), past the fast corner's
+# 320 ps limit, so the repair keeps 20% of every slew limit in hand.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 5.0
 
 # Hold repair covers the scan chains too, so scan_en is released for it. Its own port paths
@@ -48,20 +51,11 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_repair
 write_db $build_dir/5_1_grt.odb
 
-# Detailed routing starts only from a route that fits and nearly meets timing.
+# Detailed routing starts only from a route that fits and nearly meets timing. The test-mode hold
+# repair follows in sessions of one corner each (flow/stages/hold.tcl), before detailed routing.
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "global route: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 if {$setup_slack < -20.0 || $hold_slack < -10.0} {
   error "global route: timing too far off to start detailed routing"
 }
-
-# ANTENNAS
-# The kit's technology LEF states no antenna rules and has no diode cell, so the check is kept
-# and finds nothing to repair.
-check_antennas
-
-# DETAILED ROUTE
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
-  -save_guide_updates -verbose 1
-write_db $build_dir/5_2_route.odb
