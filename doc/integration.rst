@@ -420,14 +420,14 @@ figure.
 Open items
 ----------
 
-These are the open items of the sign-off pending list after run SO5. Each can change the figures above, most of which
-come from F1 and SO4 and have not yet been read again on F2.
+These are the open items after run SO7 on F3 (``runs/r08_closure.rst``). Figures above that name F1, SO4 or F2 have not
+been read again on F3 unless stated.
 
-- Test-mode removal misses by 29.1 ps at SS on ``core_rst_n`` to its synchronizer, and test-mode hold by up to 6.6 ps
-  on two lane reset endpoints (SO5).
-- Four reset synchronizer flops see a clock slew of 66.2 ps at TT against 60 ps (SO5).
-- The die is 20,890 um2 against the 20,720 um2 of the outline frozen at RTL freeze (SO5). The pin map above is that of
-  F1, which had the frozen outline.
+- Test-mode removal misses by 5.9 ps at SS on ``core_rst_n`` to the lane reset synchronizers (SO7), and the slew on
+  one net by 6.8 ps at FF against the 320 ps limit. The flow of 9deb060 repairs both before detailed routing; its run
+  is F4.
+- The die is 20,719 um2 on the outline frozen at RTL freeze (SO7). The pin map above is that of F1, which had the
+  same outline; F3's pins were not compared with it.
 - The ECO stage does not yet finish within a sign-off run, so the final views come from the routed database.
 - The timing models read the AXI input hold at SS up to 29.6 ps pessimistic (V1).
 - Three mutants survive that change no output the specification fixes, and W6 and W7 of the design review have no fix.

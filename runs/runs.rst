@@ -227,6 +227,51 @@ that rest on the fakeram models are estimates.
      -
      -
      - model check: AXI input hold 29.6 ps pessimistic at SS
+   * - P10
+     - f3b5b9c
+     - placement, clean clone of 457937f
+     -
+     -
+     -
+     -
+     -
+     - ``bash .ci/run`` passed (21 minutes, at low priority beside F3's detailed route)
+   * - E2
+     - f3b5b9c
+     - ECO on a copy of F2, every wire kept in view, stopped in detailed route
+     -
+     -
+     - -20.2 before (test mode, FF)
+     -
+     - no result after 40 minutes
+     - 2 hold buffers
+   * - C4, G4
+     - f3b5b9c
+     - tree and global route of 457937f, fresh clone
+     - +6.4; -0.3 at global route
+     -
+     - +10 (each mode and corner alone); +8.2
+     - 0
+     -
+     - 4,050 + 128 hold buffers
+   * - D3, F3
+     - f3b5b9c
+     - detailed route, final
+     - +1.5 (SO7)
+     -
+     -
+     - 0
+     - 0 router violations in 83 minutes
+     - 60,166 cells, die 20,719 um2
+   * - SO7
+     - f3b5b9c
+     - make signoff on F3, SIGNOFF FAIL
+     - +1.5
+     - 0
+     - -5.9 (test-mode removal)
+     -
+     - drc pass
+     - 24 checks pass; slew 326.8 ps at FF on one net
 
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
@@ -246,6 +291,8 @@ Records of the runs that decided something:
 - ``r05_route_first_signoff.rst``: the first routed block (C2 to F1), the first sign-off runs and the ECO attempt E1.
 - ``r06_views.rst``: the hand-off views and the timing-model comparison (V1).
 - ``r07_closure.rst``: the closure fixes, the full run C3 to F2 from a fresh clone and sign-off run SO5.
+- ``r08_closure.rst``: the clock gates timed in test mode, the frozen outline, test-mode repair at global route, the
+  full runs F3 and F4 with sign-off runs SO7 and SO8, and the ECO attempt E2.
 
 ``txdsp_place.png`` and ``txdsp_route.png`` are drawn by ``flow/lib/layout_image.py`` from a placed DEF of the P
-rows and the final DEF of F2 at 700 pixels, without the fill cells.
+rows and the final DEF of F3 at 700 pixels, without the fill cells.

@@ -7,44 +7,45 @@ through interpolated tables, and hands two 8-bit samples per dimension per cycle
 as one level, `txdsp`, in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with ten SRAM macros and the modes `func` and
 `shift`. The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Final block of run F2, fill cells not drawn](runs/txdsp_route.png)
+![Final block of run F3, fill cells not drawn](runs/txdsp_route.png)
 
-The block is **not signed off**. The last full run (commit 531efb0, from an empty build folder in a fresh clone:
-`make route`, then `make signoff` at eight threads) routed the block with no router violation and ran every own
-check, which all pass, and the full `signoff run` in both modes at SS, TT and FF (run SO5). signoff ended in
-SIGNOFF FAIL: 22 checks pass. Test-mode hold and removal, the clock slew of four reset-synchronizer flops and the
-die area miss, each with its row in `signoff/pending`. `rtl` and `ir` met their limits and failed only on pending rows
-left from the previous run, `crossings` on two entries that the one-clock test budgets and the new register names made
-stale, and `record` on the figures recorded from SO1. With those rows, entries and figures corrected (commit
-d7e34ff), a second full `signoff run --record` on the same build (run SO6) ended in SIGNOFF OPEN: 25 checks pass, and
-`slack`, `clocks` and `goals` are open, each item on its pending row. `runs/signoff.csv` is recorded from SO6.
-The RTL is frozen at f9dea33 with one change since, the W1 fix in f3b5b9c.
+The block is **not signed off**. The last completed full run, F3 (commit 457937f, in a fresh clone whose build folder
+held F2's synthesis, which was not rerun since its inputs were unchanged; `make signoff` at eight threads), routed the
+block with no router violation and ran every own check, which all pass, and the full `signoff run` in both modes at
+SS, TT and FF (run SO7). signoff ended in SIGNOFF FAIL with 24 checks passed. Two misses are left: test-mode removal,
+-5.9 ps at SS on `core_rst_n` to the lane reset synchronizers, and slew at FF, 326.8 ps against 320 on the inputs of
+one 86-input net; `clocks` and `goals` failed only on pending rows for the clock pin slew and the die area, which now
+pass, and `record` on the hold figure. Commit 9deb060 answers both misses (test-mode hold repair on the global-route
+estimates, and a slew margin at global route); its full run F4 was started in a fresh clone and had not finished when
+this was written. `runs/signoff.csv` is still recorded from SO6. The RTL is frozen at f9dea33 with one change since,
+the W1 fix in f3b5b9c. Records: `runs/r08_closure.rst`.
 
 ## Targets and results
 
-Figures from run SO5 on the final database F2 of commit 531efb0 unless the row names another run (records in
+Figures from run SO7 on the final database F3 of commit 457937f unless the row names another run (records in
 `runs/`). Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, both modes, SS with 5% OCV | slack >= 0 at 0.941 ns | +6.7 ps in `func`, +268.9 ps in `shift` | signoff SO5 |
-| hold, both modes, SS, TT and FF | slack >= 0 | `func`: +0.9 ps (FF); `shift`: -0.8 ps SS, -1.6 ps TT, -6.6 ps FF on one or two lane-reset endpoints | signoff SO5 |
-| removal, both modes | slack >= 0 | `func` +32.5 ps; `shift` -29.1 ps at SS on `core_rst_n` to its synchronizer | signoff SO5 |
-| `clk_core` skew and insertion, with `clk_cfg` and the macros | 80 ps, 420 ps | 59.0 ps and 371.0 ps at SS | `make check-clocks`, F2 |
-| `clk_cfg` leaf mean against `clk_core` | within 40 ps in both modes | -14.9 ps at SS, -8.1 ps at FF, in `func` and `shift` | `make check-clocks`, F2 |
-| lane clock skew and insertion | 80 ps, 350 ps | 28.2 ps and 157.2 ps, worst lane | `make check-clocks`, F2 |
-| clock pin slew at TT | 60 ps | 66.2 ps on four `u_lane_rst_sync` flops, all other pins under | signoff SO5 |
-| Gray pointer buses | 200 ps spread, 600 ps launch to first synchronizer | 7.9 ps and 104.9 ps, worst bus | `make check-gray`, F2 |
-| clock trunk on M5 to M7 | the trunk | 94.1% of the trunk wire | `scripts/report_clock_layers.py`, F2 |
+| setup, both modes, SS with 5% OCV | slack >= 0 at 0.941 ns | +1.5 ps in `func`, +235.1 ps in `shift` | signoff SO7 |
+| hold, both modes, SS, TT and FF | slack >= 0 | `func`: +0.6 ps (FF); `shift`: +14.6 ps SS, +10.6 ps TT, +0.6 ps FF | signoff SO7 |
+| removal, both modes | slack >= 0 | `func` +28.3 ps (FF); `shift` -5.9 ps SS, -5.8 ps TT, -4.4 ps FF on `core_rst_n` to `u_lane_rst_sync` | signoff SO7 |
+| signal slew | Liberty limits, 320 ps at FF | 326.8 ps at FF on 21 inputs of one net; 305.2 ps at SS | signoff SO7 |
+| `clk_core` skew and insertion, with `clk_cfg` and the macros | 80 ps, 420 ps | 52.4 ps and 375.6 ps at SS | `make check-clocks`, F3 |
+| `clk_cfg` leaf mean against `clk_core` | within 40 ps in both modes | -7.2 ps at SS, -3.3 ps at FF, in `func` and `shift` | `make check-clocks`, F3 |
+| lane clock skew and insertion | 80 ps, 350 ps | 28.4 ps and 159.7 ps, worst lane | `make check-clocks`, F3 |
+| clock pin slew at TT | 60 ps | 28.7 ps | signoff SO7 |
+| Gray pointer buses | 200 ps spread, 600 ps launch to first synchronizer | 8.6 ps and 107.7 ps, worst bus | `make check-gray`, F3 |
+| clock trunk on M5 to M7 | the trunk | 93.0% of the trunk wire | `scripts/report_clock_layers.py`, F3 |
 | segment start to first sample | 17 cycles, fixed | 17 for every segment | signoff bench |
 | throughput | one word per cycle | 1000 words per thousand cycles | signoff bench |
 | lane skew | three words, no lost or repeated word | no loss at three words with four unrelated lane phases; aligned at 4.5 words | `test=lanes`, `test=lane_skew` |
-| SLVT share | at most 32% of cells | 0.6% | `make check-vt`, F2 |
-| static IR drop | 3% per rail | 1.96% on VDD, 1.88% on VSS, worst at the predistorter macros | signoff SO5 |
-| die area | 20,720 um2 (outline at RTL freeze) | 20,890 um2 | signoff SO5 |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, signoff `routing`, `drc` and `lvs` pass | G3, D2, SO5 |
-| size | about 53,000 cells | 55,530 cells at synthesis (51,272 logic cells), 5% over the plan | signoff SO5 |
-| power at TT | | 56.4 mW on the workload | signoff SO5 |
+| SLVT share | at most 32% of cells | 0.5% | `make check-vt`, F3 |
+| static IR drop | 3% per rail | 1.81% on VDD, 1.77% on VSS, worst at the predistorter macros | signoff SO7 |
+| die area | 20,720 um2 (outline at RTL freeze) | 20,719 um2 | signoff SO7 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, signoff `routing`, `drc` and `lvs` pass | G4, D3, SO7 |
+| size | about 53,000 cells | 55,530 cells at synthesis (51,272 logic cells), 5% over the plan | signoff SO7 |
+| power at TT | | 56.3 mW on the workload | signoff SO7 |
 
 ## Closed and open
 
@@ -52,34 +53,36 @@ Closed:
 
 - full RTL at size, the reference model and the self-checking bench with 11 runs; signoff's `lock`, `design`,
   `bench`, `coverage` (lines 100%, branches 99.1%), `mutants`, `gatesim` (synthesized and final netlists), `equiv` and
-  `rtl` (every RTL register now pairs with a netlist register of its name) pass.
+  `rtl` (every RTL register pairs with a netlist register of its name) pass.
 - the layout: scan (12 chains), the clock trees with a tap buffer and a pin buffer for each macro clock pin and the
   trunk on M5 to M7, hold repaired with one corner loaded per session in both modes, detailed routing with no
-  violation, fill, GDS. signoff's `structure`, `placement`, `macros`, `grid`, `routing`, `power`, `ir`, `drc`, `lvs`,
-  `corners`, `parasitics`, `electrical`, `sdc`, `constrained` and `exceptions` pass (SO5).
+  violation, fill, GDS, on the outline frozen at RTL freeze. signoff's `structure`, `placement`, `macros`, `grid`,
+  `routing`, `power`, `ir`, `crossings`, `drc`, `lvs`, `corners`, `parasitics`, `sdc`, `constrained` and `exceptions`
+  pass (SO7).
+- setup in both modes at every corner, hold in both modes at every corner, the clock pin slew and port skew, and the
+  die area (SO7). Every timing session of the flow times the kit's clock gates as sign-off does, without their
+  test-enable condition (`runs/r08_closure.rst`).
 - the project's own checks: `check-floorplan`, `check-sdc`, `check-xprop`, `check-scan` (all 12 chains on the final
-  netlist), `check-vt`, `check-clocks` and `check-gray` pass on F2; each was seen failing on a bad input.
+  netlist), `check-vt`, `check-clocks` and `check-gray` pass on F3; each was seen failing on a bad input.
 - the hand-off views by `make views` (LEF, netlists, SPEF, stand-alone SDC per mode and corner, Liberty models), with
-  the models compared to the flat block by `make check-model` (run V1 in `runs/r06_views.rst`, repeated on F2).
+  the models compared to the flat block by `make check-model` (run V1 in `runs/r06_views.rst`, repeated on F2; not
+  rerun on F3).
 - the design review's findings with their covering runs, and W1 to W7 with their outcome, in
   `doc/design_review.rst`; the integration notes in `doc/integration.rst`.
 
-Open, each with its row in `signoff/pending`:
+Open, each with its row in `signoff/pending` where signoff judges it:
 
-- test-mode removal: -29.1 ps at SS on `core_rst_n` to its synchronizer, which the flow's own test-mode sessions read
-  as met. A suspect is the kit clock gate's test-enable condition, which the flow reads as it is.
-- test-mode hold: -0.8 to -6.6 ps on one or two lane-reset endpoints; the ECO rounds repair them, but they do not yet
-  finish within a sign-off run.
-- clock pin slew of 66.2 ps at TT on the four `u_lane_rst_sync` flops, which the port-register balancing moved onto a
-  leaf 100 um away.
-- die area 20,890 um2 against the frozen 20,720 um2: the floorplan still sizes the core from the cell area.
-- `make check-model`: the AXI input hold arcs of the SS models read 28.8 ps pessimistic against a 28 ps tolerance.
-- the ECO stage (`make eco`): its rounds now keep the untouched wires, and a 21-buffer round routed to 0 violations in
-  about 45 minutes, but the round's own check fails it on 45 rerouted nearby nets, so `make eco` stops at its first
-  round and the final views come from the routed database (`runs/r07_closure.rst`).
+- test-mode removal: -5.9 ps at SS on `core_rst_n` to the lane reset synchronizers in F3 (from -29.1 ps in SO5). The
+  global-route stage of 9deb060 repairs it in test mode; F4 carries that fix.
+- signal slew at FF: 326.8 ps against 320 on one net in F3, 12% over the global-route estimate; 9deb060 keeps a 20%
+  slew margin at global route, and F4 carries it.
+- `record`: `runs/signoff.csv` is from SO6 and is renewed by the next sign-off run with `--record`.
+- `make check-model`: the AXI input hold arcs of the SS models read 28.8 ps pessimistic against a 28 ps tolerance (F2).
+- the ECO stage (`make eco`): neither way tried routes an ECO within a sign-off run. Hiding the distant wires routed to
+  0 violations in about 45 minutes, but the round's own check fails it on 45 rerouted nearby nets; keeping every wire
+  in view (E2) ran 40 minutes in the router at 20 GB without a result. The ECO stays out of `make signoff`, and the
+  final views come from the routed database (`runs/r07_closure.rst`, `runs/r08_closure.rst`).
 - three mutants survive that change no output the specification fixes; W6 and W7 have no fix.
-- signoff `crossings` (two entries the test-mode budgets and the new register names made stale) and `record` are
-  corrected in `signoff/txdsp.toml` and `runs/signoff.csv` after SO5 and were not rerun in a full run.
 
 ## Release 1.0
 
@@ -120,12 +123,14 @@ The test command, which `.ci/run` calls:
 
 It runs signoff's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, floorplan and placement, and
 then the floorplan and constraint checks and `signoff run --early` side by side on the placed database. `bash .ci/run`
-passed in a fresh clone of commit aececc5 with an empty HOME and a new build folder in 19 minutes (run P9). `.ci/run`
-keeps its build folder under `/var/cache/txdsp-ci`, keyed by the tool versions, the kit and the thread count.
+passed in a fresh clone of commit aececc5 with an empty HOME and a new build folder in 19 minutes (run P9), and in a
+fresh clone of 457937f in 21 minutes at low priority beside a detailed route (run P10). `.ci/run` keeps its build
+folder under `/var/cache/txdsp-ci`, keyed by the tool versions, the kit and the thread count.
 
-`make signoff` builds the block to GDS and runs every own check and the full `signoff run`. In SO5 the stages from
-the clock tree to the final views took about 2 hours 40 minutes at eight threads, 1 hour 45 minutes of it in detailed
-routing, and the own checks and the sign-off run 45 minutes. `make views` writes the
+`make signoff` builds the block to GDS and runs every own check and the full `signoff run`. In F3 the stages from the
+floorplan to the final views took about 2 hours 10 minutes at eight threads, 1 hour 23 minutes of it in detailed
+routing, and the own checks and the sign-off run 50 minutes (SO7). Give it `SIGNOFF_FLAGS="-j 8 --record"` after a
+change that moves the main figures. `make views` writes the
 hand-off views into `build/txdsp/views/` and `make check-model` compares the timing models with the flat block. Stage
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco`. Own checks:
 `make check-floorplan`, `make check-sdc`, `make check-xprop`, `make check-scan`, `make check-vt`, `make check-clocks`,
