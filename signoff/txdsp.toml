@@ -71,96 +71,96 @@ sdc = ["constraints/txdsp_shift.sdc"]
 # Written by flow/lib/power_sources.tcl from the floorplan's grid
 mode = "func"
 sources.VDD = [
-  ["M9", 18.660, 3.025],
-  ["M9", 18.660, 11.025],
-  ["M9", 18.660, 19.025],
-  ["M9", 13.260, 3.025],
-  ["M9", 13.260, 11.025],
-  ["M9", 13.260, 19.025],
-  ["M9", 7.860, 3.025],
-  ["M9", 7.860, 11.025],
-  ["M9", 7.860, 19.025],
-  ["M9", 18.660, 47.125],
-  ["M9", 18.660, 55.125],
-  ["M9", 18.660, 63.125],
-  ["M9", 13.260, 47.125],
-  ["M9", 13.260, 55.125],
-  ["M9", 13.260, 63.125],
-  ["M9", 7.860, 47.125],
-  ["M9", 7.860, 55.125],
-  ["M9", 7.860, 63.125],
-  ["M9", 18.660, 91.225],
-  ["M9", 18.660, 99.225],
-  ["M9", 18.660, 107.225],
-  ["M9", 13.260, 91.225],
-  ["M9", 13.260, 99.225],
-  ["M9", 13.260, 107.225],
-  ["M9", 7.860, 91.225],
-  ["M9", 7.860, 99.225],
-  ["M9", 7.860, 107.225],
-  ["M9", 72.660, 3.025],
-  ["M9", 72.660, 11.025],
-  ["M9", 72.660, 19.025],
-  ["M9", 67.260, 3.025],
-  ["M9", 67.260, 11.025],
-  ["M9", 67.260, 19.025],
-  ["M9", 61.860, 3.025],
-  ["M9", 61.860, 11.025],
-  ["M9", 61.860, 19.025],
-  ["M9", 72.660, 47.125],
-  ["M9", 72.660, 55.125],
-  ["M9", 72.660, 63.125],
-  ["M9", 67.260, 47.125],
-  ["M9", 67.260, 55.125],
-  ["M9", 67.260, 63.125],
-  ["M9", 61.860, 47.125],
-  ["M9", 61.860, 55.125],
-  ["M9", 61.860, 63.125],
-  ["M9", 72.660, 91.225],
-  ["M9", 72.660, 99.225],
-  ["M9", 72.660, 107.225],
-  ["M9", 67.260, 91.225],
-  ["M9", 67.260, 99.225],
-  ["M9", 67.260, 107.225],
-  ["M9", 61.860, 91.225],
-  ["M9", 61.860, 99.225],
-  ["M9", 61.860, 107.225],
-  ["M9", 121.260, 3.025],
-  ["M9", 121.260, 11.025],
-  ["M9", 121.260, 19.025],
-  ["M9", 115.860, 3.025],
-  ["M9", 115.860, 11.025],
-  ["M9", 115.860, 19.025],
-  ["M9", 110.460, 3.025],
-  ["M9", 110.460, 11.025],
-  ["M9", 110.460, 19.025],
-  ["M9", 121.260, 47.125],
-  ["M9", 121.260, 55.125],
-  ["M9", 121.260, 63.125],
-  ["M9", 115.860, 47.125],
-  ["M9", 115.860, 55.125],
-  ["M9", 115.860, 63.125],
-  ["M9", 110.460, 47.125],
-  ["M9", 110.460, 55.125],
-  ["M9", 110.460, 63.125],
-  ["M9", 121.260, 91.225],
-  ["M9", 121.260, 99.225],
-  ["M9", 121.260, 107.225],
-  ["M9", 115.860, 91.225],
-  ["M9", 115.860, 99.225],
-  ["M9", 115.860, 107.225],
-  ["M9", 110.460, 91.225],
-  ["M9", 110.460, 99.225],
-  ["M9", 110.460, 107.225],
-  ["M9", 142.860, 99.120],
-  ["M9", 142.860, 107.120],
-  ["M9", 142.860, 115.120],
-  ["M9", 137.460, 99.120],
-  ["M9", 137.460, 107.120],
-  ["M9", 137.460, 115.120],
-  ["M9", 132.060, 99.120],
-  ["M9", 132.060, 107.120],
-  ["M9", 132.060, 115.120],
+  ["M9", 18.660, 2.980],
+  ["M9", 18.660, 10.980],
+  ["M9", 18.660, 18.980],
+  ["M9", 13.260, 2.980],
+  ["M9", 13.260, 10.980],
+  ["M9", 13.260, 18.980],
+  ["M9", 7.860, 2.980],
+  ["M9", 7.860, 10.980],
+  ["M9", 7.860, 18.980],
+  ["M9", 18.660, 46.900],
+  ["M9", 18.660, 54.900],
+  ["M9", 18.660, 62.900],
+  ["M9", 13.260, 46.900],
+  ["M9", 13.260, 54.900],
+  ["M9", 13.260, 62.900],
+  ["M9", 7.860, 46.900],
+  ["M9", 7.860, 54.900],
+  ["M9", 7.860, 62.900],
+  ["M9", 18.660, 90.820],
+  ["M9", 18.660, 98.820],
+  ["M9", 18.660, 106.820],
+  ["M9", 13.260, 90.820],
+  ["M9", 13.260, 98.820],
+  ["M9", 13.260, 106.820],
+  ["M9", 7.860, 90.820],
+  ["M9", 7.860, 98.820],
+  ["M9", 7.860, 106.820],
+  ["M9", 72.660, 2.980],
+  ["M9", 72.660, 10.980],
+  ["M9", 72.660, 18.980],
+  ["M9", 67.260, 2.980],
+  ["M9", 67.260, 10.980],
+  ["M9", 67.260, 18.980],
+  ["M9", 61.860, 2.980],
+  ["M9", 61.860, 10.980],
+  ["M9", 61.860, 18.980],
+  ["M9", 72.660, 46.900],
+  ["M9", 72.660, 54.900],
+  ["M9", 72.660, 62.900],
+  ["M9", 67.260, 46.900],
+  ["M9", 67.260, 54.900],
+  ["M9", 67.260, 62.900],
+  ["M9", 61.860, 46.900],
+  ["M9", 61.860, 54.900],
+  ["M9", 61.860, 62.900],
+  ["M9", 72.660, 90.820],
+  ["M9", 72.660, 98.820],
+  ["M9", 72.660, 106.820],
+  ["M9", 67.260, 90.820],
+  ["M9", 67.260, 98.820],
+  ["M9", 67.260, 106.820],
+  ["M9", 61.860, 90.820],
+  ["M9", 61.860, 98.820],
+  ["M9", 61.860, 106.820],
+  ["M9", 121.260, 2.980],
+  ["M9", 121.260, 10.980],
+  ["M9", 121.260, 18.980],
+  ["M9", 115.860, 2.980],
+  ["M9", 115.860, 10.980],
+  ["M9", 115.860, 18.980],
+  ["M9", 110.460, 2.980],
+  ["M9", 110.460, 10.980],
+  ["M9", 110.460, 18.980],
+  ["M9", 121.260, 46.900],
+  ["M9", 121.260, 54.900],
+  ["M9", 121.260, 62.900],
+  ["M9", 115.860, 46.900],
+  ["M9", 115.860, 54.900],
+  ["M9", 115.860, 62.900],
+  ["M9", 110.460, 46.900],
+  ["M9", 110.460, 54.900],
+  ["M9", 110.460, 62.900],
+  ["M9", 121.260, 90.820],
+  ["M9", 121.260, 98.820],
+  ["M9", 121.260, 106.820],
+  ["M9", 115.860, 90.820],
+  ["M9", 115.860, 98.820],
+  ["M9", 115.860, 106.820],
+  ["M9", 110.460, 90.820],
+  ["M9", 110.460, 98.820],
+  ["M9", 110.460, 106.820],
+  ["M9", 142.860, 96.960],
+  ["M9", 142.860, 104.960],
+  ["M9", 142.860, 112.960],
+  ["M9", 137.460, 96.960],
+  ["M9", 137.460, 104.960],
+  ["M9", 137.460, 112.960],
+  ["M9", 132.060, 96.960],
+  ["M9", 132.060, 104.960],
+  ["M9", 132.060, 112.960],
   ["M9", 142.860, 34.320],
   ["M9", 142.860, 42.320],
   ["M9", 142.860, 50.320],
@@ -172,96 +172,96 @@ sources.VDD = [
   ["M9", 132.060, 50.320],
 ]
 sources.VSS = [
-  ["M9", 42.960, 25.075],
-  ["M9", 42.960, 33.075],
-  ["M9", 42.960, 41.075],
-  ["M9", 37.560, 25.075],
-  ["M9", 37.560, 33.075],
-  ["M9", 37.560, 41.075],
-  ["M9", 32.160, 25.075],
-  ["M9", 32.160, 33.075],
-  ["M9", 32.160, 41.075],
-  ["M9", 42.960, 69.175],
-  ["M9", 42.960, 77.175],
-  ["M9", 42.960, 85.175],
-  ["M9", 37.560, 69.175],
-  ["M9", 37.560, 77.175],
-  ["M9", 37.560, 85.175],
-  ["M9", 32.160, 69.175],
-  ["M9", 32.160, 77.175],
-  ["M9", 32.160, 85.175],
-  ["M9", 42.960, 113.275],
-  ["M9", 42.960, 121.275],
-  ["M9", 42.960, 129.275],
-  ["M9", 37.560, 113.275],
-  ["M9", 37.560, 121.275],
-  ["M9", 37.560, 129.275],
-  ["M9", 32.160, 113.275],
-  ["M9", 32.160, 121.275],
-  ["M9", 32.160, 129.275],
-  ["M9", 96.960, 25.075],
-  ["M9", 96.960, 33.075],
-  ["M9", 96.960, 41.075],
-  ["M9", 91.560, 25.075],
-  ["M9", 91.560, 33.075],
-  ["M9", 91.560, 41.075],
-  ["M9", 86.160, 25.075],
-  ["M9", 86.160, 33.075],
-  ["M9", 86.160, 41.075],
-  ["M9", 96.960, 69.175],
-  ["M9", 96.960, 77.175],
-  ["M9", 96.960, 85.175],
-  ["M9", 91.560, 69.175],
-  ["M9", 91.560, 77.175],
-  ["M9", 91.560, 85.175],
-  ["M9", 86.160, 69.175],
-  ["M9", 86.160, 77.175],
-  ["M9", 86.160, 85.175],
-  ["M9", 96.960, 113.275],
-  ["M9", 96.960, 121.275],
-  ["M9", 96.960, 129.275],
-  ["M9", 91.560, 113.275],
-  ["M9", 91.560, 121.275],
-  ["M9", 91.560, 129.275],
-  ["M9", 86.160, 113.275],
-  ["M9", 86.160, 121.275],
-  ["M9", 86.160, 129.275],
-  ["M9", 150.960, 25.075],
-  ["M9", 150.960, 33.075],
-  ["M9", 150.960, 41.075],
-  ["M9", 145.560, 25.075],
-  ["M9", 145.560, 33.075],
-  ["M9", 145.560, 41.075],
-  ["M9", 140.160, 25.075],
-  ["M9", 140.160, 33.075],
-  ["M9", 140.160, 41.075],
-  ["M9", 150.960, 69.175],
-  ["M9", 150.960, 77.175],
-  ["M9", 150.960, 85.175],
-  ["M9", 145.560, 69.175],
-  ["M9", 145.560, 77.175],
-  ["M9", 145.560, 85.175],
-  ["M9", 140.160, 69.175],
-  ["M9", 140.160, 77.175],
-  ["M9", 140.160, 85.175],
-  ["M9", 150.960, 113.275],
-  ["M9", 150.960, 121.275],
-  ["M9", 150.960, 129.275],
-  ["M9", 145.560, 113.275],
-  ["M9", 145.560, 121.275],
-  ["M9", 145.560, 129.275],
-  ["M9", 140.160, 113.275],
-  ["M9", 140.160, 121.275],
-  ["M9", 140.160, 129.275],
-  ["M9", 145.560, 83.120],
-  ["M9", 145.560, 91.120],
-  ["M9", 145.560, 99.120],
-  ["M9", 140.160, 83.120],
-  ["M9", 140.160, 91.120],
-  ["M9", 140.160, 99.120],
-  ["M9", 134.760, 83.120],
-  ["M9", 134.760, 91.120],
-  ["M9", 134.760, 99.120],
+  ["M9", 42.960, 24.940],
+  ["M9", 42.960, 32.940],
+  ["M9", 42.960, 40.940],
+  ["M9", 37.560, 24.940],
+  ["M9", 37.560, 32.940],
+  ["M9", 37.560, 40.940],
+  ["M9", 32.160, 24.940],
+  ["M9", 32.160, 32.940],
+  ["M9", 32.160, 40.940],
+  ["M9", 42.960, 68.860],
+  ["M9", 42.960, 76.860],
+  ["M9", 42.960, 84.860],
+  ["M9", 37.560, 68.860],
+  ["M9", 37.560, 76.860],
+  ["M9", 37.560, 84.860],
+  ["M9", 32.160, 68.860],
+  ["M9", 32.160, 76.860],
+  ["M9", 32.160, 84.860],
+  ["M9", 42.960, 112.780],
+  ["M9", 42.960, 120.780],
+  ["M9", 42.960, 128.780],
+  ["M9", 37.560, 112.780],
+  ["M9", 37.560, 120.780],
+  ["M9", 37.560, 128.780],
+  ["M9", 32.160, 112.780],
+  ["M9", 32.160, 120.780],
+  ["M9", 32.160, 128.780],
+  ["M9", 96.960, 24.940],
+  ["M9", 96.960, 32.940],
+  ["M9", 96.960, 40.940],
+  ["M9", 91.560, 24.940],
+  ["M9", 91.560, 32.940],
+  ["M9", 91.560, 40.940],
+  ["M9", 86.160, 24.940],
+  ["M9", 86.160, 32.940],
+  ["M9", 86.160, 40.940],
+  ["M9", 96.960, 68.860],
+  ["M9", 96.960, 76.860],
+  ["M9", 96.960, 84.860],
+  ["M9", 91.560, 68.860],
+  ["M9", 91.560, 76.860],
+  ["M9", 91.560, 84.860],
+  ["M9", 86.160, 68.860],
+  ["M9", 86.160, 76.860],
+  ["M9", 86.160, 84.860],
+  ["M9", 96.960, 112.780],
+  ["M9", 96.960, 120.780],
+  ["M9", 96.960, 128.780],
+  ["M9", 91.560, 112.780],
+  ["M9", 91.560, 120.780],
+  ["M9", 91.560, 128.780],
+  ["M9", 86.160, 112.780],
+  ["M9", 86.160, 120.780],
+  ["M9", 86.160, 128.780],
+  ["M9", 150.960, 24.940],
+  ["M9", 150.960, 32.940],
+  ["M9", 150.960, 40.940],
+  ["M9", 145.560, 24.940],
+  ["M9", 145.560, 32.940],
+  ["M9", 145.560, 40.940],
+  ["M9", 140.160, 24.940],
+  ["M9", 140.160, 32.940],
+  ["M9", 140.160, 40.940],
+  ["M9", 150.960, 68.860],
+  ["M9", 150.960, 76.860],
+  ["M9", 150.960, 84.860],
+  ["M9", 145.560, 68.860],
+  ["M9", 145.560, 76.860],
+  ["M9", 145.560, 84.860],
+  ["M9", 140.160, 68.860],
+  ["M9", 140.160, 76.860],
+  ["M9", 140.160, 84.860],
+  ["M9", 150.960, 112.780],
+  ["M9", 150.960, 120.780],
+  ["M9", 150.960, 128.780],
+  ["M9", 145.560, 112.780],
+  ["M9", 145.560, 120.780],
+  ["M9", 145.560, 128.780],
+  ["M9", 140.160, 112.780],
+  ["M9", 140.160, 120.780],
+  ["M9", 140.160, 128.780],
+  ["M9", 145.560, 80.960],
+  ["M9", 145.560, 88.960],
+  ["M9", 145.560, 96.960],
+  ["M9", 140.160, 80.960],
+  ["M9", 140.160, 88.960],
+  ["M9", 140.160, 96.960],
+  ["M9", 134.760, 80.960],
+  ["M9", 134.760, 88.960],
+  ["M9", 134.760, 96.960],
   ["M9", 145.560, 18.320],
   ["M9", 145.560, 26.320],
   ["M9", 145.560, 34.320],
