@@ -3,8 +3,7 @@ source flow/lib/kit.tcl
 
 # DETAILED ROUTE
 # From the global route after the test-mode hold sessions, ROUTE_SOURCE, to 5_2_route.odb.
-read_db $::env(ROUTE_SOURCE)
-set_layers
+load_stage $::env(ROUTE_SOURCE)
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules and has no diode cell, so the check is kept
