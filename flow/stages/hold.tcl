@@ -26,6 +26,14 @@ if {$mode eq "func"} {
   set_false_path -from $scan_enable
 }
 
+# At global route, the session with both corners loaded left slews that only the fast corner breaks:
+# F4 read 332 ps against 320 at FF on a net whose driver is fast and whose far inputs are slow, which
+# a session of the fast corner alone repairs (290.2 to 191.4 ps in the estimate on F3). The margin
+# covers the 12% by which extraction exceeded the estimate there.
+if {$stage eq "grt"} {
+  repair_design -slew_margin 20
+}
+
 set before [worst_slack -min]
 
 # The margin covers the change from placement estimates to extracted wires, which took 6 ps of
