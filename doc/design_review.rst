@@ -351,9 +351,11 @@ Weaknesses found later
        sign-off run. Exceptions through the port do not help, because the timer does not honour ``-through`` on an
        input port.
      - Each test input now has the one clock the tester launches it with, and the flow repairs test-mode hold with the
-       ``shift`` constraints loaded, one corner per session. In SO5 two endpoints miss by up to 6.6 ps at FF and
-       removal on ``core_rst_n`` misses by 29.1 ps at SS, both open.
-     - ``signoff slack`` in ``shift`` (run SO5).
+       ``shift`` constraints loaded, one corner per session, after the tree and again at global route, timing the
+       clock gates without their test-enable condition as sign-off does. In SO5 two endpoints missed by up to 6.6 ps
+       at FF and removal on ``core_rst_n`` by 29.1 ps at SS; in SO8 (F4) test-mode hold and removal pass at every
+       corner (removal +9.2 ps at worst, FF).
+     - ``signoff slack`` in ``shift`` (runs SO5, SO7, SO8).
    * - W4
      - The predistorter column read 4.3 to 4.7% of static drop on VDD, against 2.4 to 3.0% beside it, although a bump
        pair sits over each group (B4).

@@ -420,14 +420,13 @@ figure.
 Open items
 ----------
 
-These are the open items after run SO7 on F3 (``runs/r08_closure.rst``). Figures above that name F1, SO4 or F2 have not
-been read again on F3 unless stated.
+These are the open items after run SO8 on F4 (``runs/r08_closure.rst``). Figures above that name F1, SO4 or F2 have not
+been read again on F4 unless stated.
 
-- Test-mode removal misses by 5.9 ps at SS on ``core_rst_n`` to the lane reset synchronizers (SO7), and the slew on
-  one net by 6.8 ps at FF against the 320 ps limit. The flow of 9deb060 repairs both before detailed routing; its run
-  is F4.
-- The die is 20,719 um2 on the outline frozen at RTL freeze (SO7). The pin map above is that of F1, which had the
-  same outline; F3's pins were not compared with it.
+- The slew on one net breaks the fast corner's 320 ps limit by 12 ps at 22 inputs (SO8). The flow of 620f57b repairs it
+  at global route; no full run has carried that yet.
+- The die is 20,719 um2 on the outline frozen at RTL freeze (SO8). The pin map above is that of F1, which had the
+  same outline; F4's pins were not compared with it.
 - The ECO stage does not yet finish within a sign-off run, so the final views come from the routed database.
-- The timing models read the AXI input hold at SS up to 29.6 ps pessimistic (V1).
+- The timing models read the AXI input hold at SS up to 29.6 ps pessimistic (V1), and were not written again from F4.
 - Three mutants survive that change no output the specification fixes, and W6 and W7 of the design review have no fix.

@@ -123,4 +123,58 @@ stays out of ``make signoff``, and the final views come from the routed database
 F4 and SO8
 ----------
 
-F4 runs the flow of 9deb060 and had not finished when this section was written.
+F4 ran the flow of 9deb060 from F4's own tree (above): the tree's repair sessions at both corners and at one corner
+each, as in F3, then global route (setup -0.4 ps, hold +8.2 ps with both corners; the slew margin found 4 slews to
+repair and put 6 buffers on 3 nets), then the test-mode hold sessions at global route: at FF +2.2 ps before and
++10.1 ps after 31 buffers, at SS +20.9 ps with nothing to repair. The detailed-route session then stopped at its first
+line (ORD-0013: it set the layer resistances before reading any Liberty). 9895621 loads the stage's libraries there;
+the route stamp was renewed with ``make build/txdsp/stamps/route.sha`` and that session alone was rerun by hand from the
+saved global-route database with the recipe's command line, since the global-route sessions before it had the same
+inputs. ``make signoff`` then went on from fill.
+
+Detailed route took 91 minutes to 0 violations (20.8 GB peak), and F4 has 60,203 placed cells. ``make signoff``: every
+own check passed (``check-clocks``: ``clk_core`` 51.2 ps of skew and 374.2 ps of insertion at SS, ``clk_cfg`` offset
+-7.2 ps; ``check-gray``: 8.6 ps spread and 107.8 ps delay at worst; trunk 93.1% on M5 to M7; SLVT 0.5%). The sign-off
+run SO8 (``--record``) ended in SIGNOFF FAIL with 26 checks passed: ``slack`` failed only on the pending row for
+test-mode removal, which nothing fails any more, and ``electrical`` stayed open on its pending row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - worst slack or figure
+     - SO7 (F3)
+     - SO8 (F4)
+   * - setup, ``func`` SS
+     - +1.5 ps
+     - +13.6 ps
+   * - hold, ``func`` FF / TT / SS
+     - +0.6 / +10.6 / +14.6 ps
+     - +0.2 / +10.2 / +14.3 ps
+   * - removal, ``shift`` SS / TT / FF
+     - -5.9 / -5.8 / -4.4 ps
+     - +19.7 / +11.7 / +9.2 ps
+   * - slew at FF, worst input
+     - 326.8 ps on 21 inputs
+     - 332.0 ps on 22 inputs, the same net
+   * - clock pin slew at TT
+     - 28.7 ps
+     - 28.8 ps
+   * - IR drop, VDD / VSS
+     - 1.81 / 1.77%
+     - 1.81 / 1.77%
+   * - power at TT
+     - 56.3 mW
+     - 56.3 mW
+
+The slew margin at global route did not reach ``net5153``: the session that repairs it loads both corners, and there
+``repair_design`` found 4 other slews and left this net, whose driver slews at 15 ps and whose far inputs are slowed
+by the wire. A session with the fast corner alone and the same margin on F3's global-route database found it and split
+it with one buffer (290.2 to 191.4 ps in the estimate); in the flow's FF session on F4's global-route database it
+found one slew and put one buffer on it (that this was the same net was not read). That
+repair now runs in the one-corner global-route sessions (620f57b); no full run has carried it yet, since one takes
+about three hours and fifteen minutes from global route to the end of sign-off here.
+
+With the pending list corrected (the removal row removed, the slew row given F4's figures), a second full sign-off
+run on F4, SO9, ended in SIGNOFF OPEN with 28 checks passed (``record`` among them, against SO8's figures) and
+``electrical`` open on that row.

@@ -272,6 +272,42 @@ that rest on the fakeram models are estimates.
      -
      - drc pass
      - 24 checks pass; slew 326.8 ps at FF on one net
+   * - C5, G5
+     - f3b5b9c
+     - tree from an empty build folder at 457937f, repair sessions and global route at 9deb060
+     - +6.4; -0.4 at global route
+     -
+     - +10 (tree, each mode and corner alone); +8.2; test mode +10.1 at FF
+     - 0
+     -
+     - 4,050 + 128 + 31 hold buffers
+   * - D4, F4
+     - f3b5b9c
+     - detailed route (rerun by hand at 9895621), final
+     - +13.6 (SO8)
+     -
+     -
+     - 0
+     - 0 router violations in 91 minutes
+     - 60,203 cells, die 20,719 um2
+   * - SO8
+     - f3b5b9c
+     - make signoff on F4, --record, SIGNOFF FAIL
+     - +13.6
+     - 0
+     - +0.2
+     -
+     - drc pass
+     - 26 checks pass; slack fails on a stale pending row; slew 332.0 ps at FF open
+   * - SO9
+     - f3b5b9c
+     - signoff run on F4 with the pending list corrected
+     - +13.6
+     - 0
+     - +0.2
+     -
+     - drc pass
+     - SIGNOFF OPEN (28 pass); electrical open
 
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
@@ -295,4 +331,4 @@ Records of the runs that decided something:
   full runs F3 and F4 with sign-off runs SO7 and SO8, and the ECO attempt E2.
 
 ``txdsp_place.png`` and ``txdsp_route.png`` are drawn by ``flow/lib/layout_image.py`` from a placed DEF of the P
-rows and the final DEF of F3 at 700 pixels, without the fill cells.
+rows and the final DEF of F4 at 700 pixels, without the fill cells.
