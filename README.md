@@ -10,7 +10,9 @@ as one level, `txdsp`, in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with ten SRAM
 ![Final block of run F4, fill cells not drawn](runs/txdsp_route.png)
 
 The block is **not signed off**. One item is open: the slew on one 86-input net at the fast corner, 332.0 ps against
-the 320 ps limit on 22 of its inputs. Everything else passes in both modes at SS, TT and FF, with every own check.
+the 320 ps limit on 22 of its inputs. Everything else that signoff judges passes in both modes at SS, TT and FF, and
+every own check of `make signoff` passes; the timing-model check of the hand-off views and the ECO stage are open
+(below).
 
 The last full run, F4, was made in a fresh clone from an empty build folder at commit 457937f through the clock tree;
 at 9deb060 `make signoff` (eight threads, `--record`) reran the tree's repair sessions, global route and detailed
@@ -18,8 +20,8 @@ route, which its session of 9895621 completed after stopping on a missing librar
 fill, the final views, every own check and the full `signoff run` (run SO8). F4 routed with no router violation;
 SO8 ended in SIGNOFF FAIL with 26 checks passed, `slack` failing only on the pending row for test-mode removal,
 which now passes (-29.1 ps in SO5, +9.2 ps at worst in SO8), and `electrical` open on the slew above. With that row
-removed, a second sign-off run on F4 (SO9) ended in SIGNOFF OPEN with 28 checks passed and `electrical` open. `runs/signoff.csv` is recorded from SO8. The
-fast-corner slew repair at global route that answers the open item is committed (620f57b) and was judged on the
+removed, a second sign-off run on F4 (SO9) ended in SIGNOFF OPEN with 28 checks passed and `electrical` open.
+`runs/signoff.csv` is recorded from SO8. The fast-corner slew repair at global route that answers the open item is committed (620f57b) and was judged on the
 global-route databases only; no full run has carried it. The RTL is frozen at f9dea33 with one change since, the W1
 fix in f3b5b9c.
 
