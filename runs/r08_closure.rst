@@ -171,7 +171,8 @@ The slew margin at global route did not reach ``net5153``: the session that repa
 ``repair_design`` found 4 other slews and left this net, whose driver slews at 15 ps and whose far inputs are slowed
 by the wire. A session with the fast corner alone and the same margin on F3's global-route database found it and split
 it with one buffer (290.2 to 191.4 ps in the estimate); in the flow's FF session on F4's global-route database it
-found one slew and put one buffer on it (that this was the same net was not read). That
+found one slew and put one buffer on it, after which the 22 inputs of SO8 hang on a new 75-input net at 191.4 ps in
+the estimate. That
 repair now runs in the one-corner global-route sessions (620f57b); no full run has carried it yet, since one takes
 about three hours and fifteen minutes from global route to the end of sign-off here.
 
