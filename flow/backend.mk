@@ -7,7 +7,7 @@ STAGE_LIBS     := flow/txdsp/setup.tcl flow/lib/kit.tcl flow/lib/gate_condition.
 
 # Every stage after synthesis reads the timing copies of the kit's sequential files.
 $(addprefix $(BUILD)/stamps/,floorplan.sha place.sha tree.sha cts.sha route.sha fill.sha final.sha \
-  eco_func_slow.sha eco_func_fast.sha eco_shift_slow.sha eco_shift_fast.sha): | $(KIT_TIMING_LIBS)
+  eco_func_slow.sha eco_func_fast.sha eco_shift_slow.sha eco_shift_fast.sha eco_route.sha): | $(KIT_TIMING_LIBS)
 
 # CLOCK TREE
 # The tree is saved before timing repair, so that balancing and repair can run again alone.
@@ -72,9 +72,8 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/fill.sha
 	$(OPENROAD) -log $(BUILD)/logs/5_fill.log flow/stages/fill.tcl
 
 # FINAL VIEWS
-# The views are written from the routed database, because the ECO rounds (make eco) do not yet
-# finish in the time of a sign-off run. The GDS and the picture follow the DEF.
-FINAL_SOURCE := $(BUILD)/5_route.odb
+# The views are written from the ECO route's database. The GDS and the picture follow the DEF.
+FINAL_SOURCE := $(BUILD)/5_5_eco.odb
 FINAL_INPUTS := $(FINAL_SOURCE) $(STAGE_LIBS) flow/stages/finish.tcl flow/lib/stream_gds.py \
                 flow/lib/layout_image.py
 
@@ -90,14 +89,15 @@ $(BUILD)/6_final.gds: $(BUILD)/stamps/final.sha
 	$(PYTHON_EXE) flow/lib/layout_image.py $(BUILD)/6_final.def $(BUILD)/reports/6_final.png
 
 # ECO
-# Four rounds on the routed database, each in one mode at one corner: setup and hold in the
-# functional mode, then hold and removal in test mode. A round reroutes only the nets it changed,
-# and one that finds nothing to repair passes its database on unchanged.
+# Four rounds on the routed database, each in one mode at one corner: setup, hold and slew in the
+# functional mode, then hold and removal in test mode. A round that finds nothing to repair passes
+# its database on unchanged. The nets the rounds changed are then routed in one detailed route,
+# which keeps every other wire; with none, the route stage passes its source on too.
 ECO_INPUTS := $(STAGE_LIBS) flow/stages/eco.tcl flow/txdsp/fill.tcl
 ECO_FUNC   := $(ECO_INPUTS) flow/txdsp/eco_func.tcl
 ECO_SHIFT  := $(ECO_INPUTS) constraints/txdsp_shift.sdc flow/txdsp/eco_shift.tcl
 
-eco: $(BUILD)/5_4_2_eco_shift_fast.odb
+eco: $(BUILD)/5_5_eco.odb
 
 $(BUILD)/stamps/eco_func_slow.sha: $(BUILD)/5_route.odb FORCE
 	$(call stamp,,$(BUILD)/5_route.odb $(ECO_FUNC))
@@ -126,6 +126,13 @@ $(BUILD)/stamps/eco_shift_fast.sha: $(BUILD)/5_4_1_eco_shift_slow.odb FORCE
 $(BUILD)/5_4_2_eco_shift_fast.odb: $(BUILD)/stamps/eco_shift_fast.sha
 	ECO_MODE=shift ECO_CORNER=fast ECO_SOURCE=$(BUILD)/5_4_1_eco_shift_slow.odb ECO_TARGET=$@ \
 	  $(OPENROAD) -log $(BUILD)/logs/5_4_2_eco_shift_fast.log flow/stages/eco.tcl
+
+$(BUILD)/stamps/eco_route.sha: $(BUILD)/5_4_2_eco_shift_fast.odb FORCE
+	$(call stamp,,$(BUILD)/5_4_2_eco_shift_fast.odb $(STAGE_LIBS) flow/stages/eco_route.tcl flow/txdsp/fill.tcl)
+
+$(BUILD)/5_5_eco.odb: $(BUILD)/stamps/eco_route.sha
+	ECO_SOURCE=$(BUILD)/5_4_2_eco_shift_fast.odb ECO_TARGET=$@ \
+	  $(OPENROAD) -log $(BUILD)/logs/5_5_eco.log flow/stages/eco_route.tcl
 
 # POWER SOURCES
 # The feed points follow the grid, which is drawn with the floorplan.
