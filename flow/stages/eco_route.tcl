@@ -34,11 +34,15 @@ if {[llength $unrouted] == 0} {
 # DETAILED ROUTE
 # The router can stop on a pin it finds no access to (DRT-1231), on a net the edit did not touch
 # but that runs beside a new cell: such a net loses its wires too, and the route starts again.
+# Each pass of the router visits the whole block, about half an hour here, and on a block it had
+# routed clean it left some 420 markers that its next pass did not reduce (E3, E5), so the route
+# stops after five passes and the stage then fails on the markers left.
 set route_start [clock seconds]
 set drc_report $report_dir/5_5_eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
-    tee -variable route_log [list detailed_route -output_drc $drc_report -save_guide_updates -verbose 1]
+    tee -variable route_log [list detailed_route -output_drc $drc_report -save_guide_updates -verbose 1 \
+      -droute_end_iter 5 -drc_report_iter_step 1]
   } message]
   if {!$failed} {
     break
