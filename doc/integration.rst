@@ -126,8 +126,9 @@ to each other, and the block crosses them itself.
      - SO4
 
 The flow's figures come from its final clock report with its own extraction, and the sign-off figures from signoff's
-``clocks`` check, which extracts again per corner. The two differ by 10 to 25 ps. The ECO that is still open gives
-each macro clock pin a buffer of its own, which will move the macro figures.
+``clocks`` check, which extracts again per corner. The two differ by 10 to 25 ps. Since the closure runs of
+``runs/r07_closure.rst`` each macro clock pin has a buffer of its own, placed at the pin by the clock-tree stage, so the
+macro figures of F1 above are from before that change.
 
 
 Port budgets
@@ -420,13 +421,13 @@ figure.
 Open items
 ----------
 
-These are the open items after run SO8 on F4 (``runs/r08_closure.rst``). Figures above that name F1, SO4 or F2 have not
-been read again on F4 unless stated.
+These are the open items after sign-off run SO11 on F5 (``runs/r09_closure.rst``), which ended in SIGNOFF PASS.
+Figures above that name F1, SO4 or F2 have not been read again on F5 unless stated.
 
-- The slew on one net breaks the fast corner's 320 ps limit by 12 ps at 22 inputs (SO8). The flow of 620f57b repairs it
-  at global route; no full run has carried that yet.
-- The die is 20,719 um2 on the outline frozen at RTL freeze (SO8). The pin map above is that of F1, which had the
-  same outline; F4's pins were not compared with it.
-- The ECO stage does not yet finish within a sign-off run, so the final views come from the routed database.
-- The timing models read the AXI input hold at SS up to 29.6 ps pessimistic (V1), and were not written again from F4.
+- The die is 20,719 um2 on the outline frozen at RTL freeze (SO11). The pin map above is that of F1, which had the
+  same outline; F5's pins were not compared with it.
+- The final views come from the ECO stage's database, which on F5 is the routed database passed on unchanged, since no
+  mode or corner had a miss. An ECO that has to route a repair does not yet converge on this block (E5 in the run
+  records), so a late change would need a new detailed route.
+- The timing models read the AXI input hold at SS up to 29.6 ps pessimistic (V1), and were not written again from F5.
 - Three mutants survive that change no output the specification fixes, and W6 and W7 of the design review have no fix.

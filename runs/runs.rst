@@ -308,6 +308,69 @@ that rest on the fakeram models are estimates.
      -
      - drc pass
      - SIGNOFF OPEN (28 pass); electrical open
+   * - E3
+     - f3b5b9c
+     - ECO round ``func`` FF on a copy of F4, every wire kept in view, stopped in detailed route
+     -
+     -
+     - +0.2 before (FF)
+     -
+     - 419 markers after the first pass (26 minutes); stopped in the second
+     - 2 hold buffers
+   * - E4
+     - f3b5b9c
+     - the four ECO rounds of 602390f on F3, without routing
+     - +1.5 (``func`` SS)
+     -
+     - -16.9 before, +11.1 after in the estimate (test-mode removal, SS)
+     -
+     -
+     - 1 hold buffer
+   * - C6, G6
+     - f3b5b9c
+     - tree and global route of 1c294b0, fresh clone, empty build folder
+     - +6.4; -0.4 at global route
+     -
+     - +10 (tree, each mode and corner alone); +8.2; test mode +10.1 at FF
+     - 0
+     -
+     - 4,050 + 128 + 31 hold buffers; 3 slew buffers in the one-corner sessions
+   * - D5, F5
+     - f3b5b9c
+     - detailed route, fill, final
+     - +14.1 (SO10)
+     -
+     - +0.6 (SO10)
+     - 0
+     - 0 router violations in 70 minutes
+     - 60,206 cells, die 20,719 um2
+   * - SO10
+     - f3b5b9c
+     - make signoff on F5, --record, SIGNOFF FAIL
+     - +14.1
+     - 0
+     - +0.6
+     -
+     - drc pass
+     - 27 checks pass; electrical fails only on the stale pending row for the slew
+   * - E5
+     - f3b5b9c
+     - ECO route stage of 602390f on E4's result, stopped in the third pass
+     -
+     -
+     -
+     -
+     - 422 markers after the first pass (33 minutes) and after the second
+     - 2 nets to route
+   * - SO11
+     - f3b5b9c
+     - make signoff at b3134bf on F5 (ECO stage passed the database on), --record, SIGNOFF PASS
+     - +14.1
+     - 0
+     - +0.6
+     - 0
+     - drc pass
+     - 28 checks pass; every own check passes
 
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
@@ -329,6 +392,8 @@ Records of the runs that decided something:
 - ``r07_closure.rst``: the closure fixes, the full run C3 to F2 from a fresh clone and sign-off run SO5.
 - ``r08_closure.rst``: the clock gates timed in test mode, the frozen outline, test-mode repair at global route, the
   full runs F3 and F4 with sign-off runs SO7 and SO8, and the ECO attempt E2.
+- ``r09_closure.rst``: the fast-corner slew repair in the full run F5, the ECO stage in ``make signoff`` (E3 to E5),
+  and sign-off runs SO10 and SO11.
 
 ``txdsp_place.png`` and ``txdsp_route.png`` are drawn by ``flow/lib/layout_image.py`` from a placed DEF of the P
-rows and the final DEF of F4 at 700 pixels, without the fill cells.
+rows and the final DEF of F5 at 700 pixels, without the fill cells.

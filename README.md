@@ -7,50 +7,48 @@ through interpolated tables, and hands two 8-bit samples per dimension per cycle
 as one level, `txdsp`, in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with ten SRAM macros and the modes `func` and
 `shift`. The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Final block of run F4, fill cells not drawn](runs/txdsp_route.png)
+![Final block of run F5, fill cells not drawn](runs/txdsp_route.png)
 
-The block is **not signed off**. One item is open: the slew on one 86-input net at the fast corner, 332.0 ps against
-the 320 ps limit on 22 of its inputs. Everything else that signoff judges passes in both modes at SS, TT and FF, and
-every own check of `make signoff` passes; the timing-model check of the hand-off views and the ECO stage are open
-(below).
+The block is **signed off**: sign-off run SO11 on run F5 ended in SIGNOFF PASS, with every check of `signoff run`
+passed or not applicable in both modes at SS, TT and FF, every own check of `make signoff` passing, and
+`signoff/pending` empty. The timing-model check of the hand-off views is the one own check outside `make signoff` that
+is still open (below).
 
-The last full run, F4, was made in a fresh clone from an empty build folder at commit 457937f through the clock tree;
-at 9deb060 `make signoff` (eight threads, `--record`) reran the tree's repair sessions, global route and detailed
-route, which its session of 9895621 completed after stopping on a missing library (`runs/r08_closure.rst`), then
-fill, the final views, every own check and the full `signoff run` (run SO8). F4 routed with no router violation;
-SO8 ended in SIGNOFF FAIL with 26 checks passed, `slack` failing only on the pending row for test-mode removal,
-which now passes (-29.1 ps in SO5, +9.2 ps at worst in SO8), and `electrical` open on the slew above. With that row
-removed, a second sign-off run on F4 (SO9) ended in SIGNOFF OPEN with 28 checks passed and `electrical` open.
-`runs/signoff.csv` is recorded from SO8. The fast-corner slew repair at global route that answers the open item is committed (620f57b) and was judged on the
-global-route databases only; no full run has carried it. The RTL is frozen at f9dea33 with one change since, the W1
-fix in f3b5b9c.
+F5 began from an empty build folder in a fresh clone of commit 1c294b0, with `make signoff THREADS=8
+SIGNOFF_FLAGS="-j 8 --record"` (run SO10). SO10 failed only on the pending row for the slew at FF, which nothing
+failed any more. With that row dropped, `make signoff` with the same arguments at commit b3134bf in the same build
+folder ran the ECO stage, which found every mode and corner met and passed the routed database on, then the final
+views, every own check and SO11; synthesis to fill were not rerun, since their inputs hash the same at both commits.
+`runs/signoff.csv` is recorded from SO11. The RTL is frozen at f9dea33 with one change since, the W1 fix in
+f3b5b9c.
 
 ## Targets and results
 
-Figures from run SO8 on the final database F4 unless the row names another run (records in `runs/`). Timing, power
-and IR that involve the fakeram macros rest on their typical-only models and are estimates.
+Figures from sign-off run SO11 on the final database of run F5 unless the row names another run (records in `runs/`).
+Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, both modes, SS with 5% OCV | slack >= 0 at 0.941 ns | +13.6 ps in `func`, +198.0 ps in `shift` | signoff SO8 |
-| hold, both modes, SS, TT and FF | slack >= 0 | +0.2 ps at FF, +10.2 ps at TT, +14.3 ps at SS, in both modes | signoff SO8 |
-| removal, both modes | slack >= 0 | `func` +28.5 ps (FF); `shift` +19.7 ps SS, +11.7 ps TT, +9.2 ps FF | signoff SO8 |
-| signal slew | Liberty limits, 320 ps | 332.0 ps at FF on 22 inputs of one net (open); 310.3 ps at SS, 313.1 ps at TT | signoff SO8 |
-| `clk_core` skew and insertion, with `clk_cfg` and the macros | 80 ps, 420 ps | 51.2 ps and 374.2 ps at SS | `make check-clocks`, F4 |
-| `clk_cfg` leaf mean against `clk_core` | within 40 ps in both modes | -7.2 ps at SS, -3.3 ps at FF, in `func` and `shift` | `make check-clocks`, F4 |
-| lane clock skew and insertion | 80 ps, 350 ps | 28.2 ps and 159.5 ps, worst lane | `make check-clocks`, F4 |
-| clock pin slew at TT | 60 ps | 28.8 ps | signoff SO8 |
-| Gray pointer buses | 200 ps spread, 600 ps launch to first synchronizer | 8.6 ps and 107.8 ps, worst bus | `make check-gray`, F4 |
-| clock trunk on M5 to M7 | the trunk | 93.1% of the trunk wire | `scripts/report_clock_layers.py`, F4 |
+| setup, both modes, SS with 5% OCV | slack >= 0 at 0.941 ns | +14.1 ps in `func`, +219.9 ps in `shift` | signoff SO11 |
+| hold, both modes, SS, TT and FF | slack >= 0 | +0.6 ps at FF, +9.9 ps at TT, +13.7 ps at SS, in both modes | signoff SO11 |
+| removal, both modes | slack >= 0 | `func` +28.9 ps (FF); `shift` +18.6 ps SS, +11.7 ps TT, +8.4 ps FF | signoff SO11 |
+| signal slew | Liberty limits, 320 ps | 262.8 ps at SS, 246.2 ps at TT, 256.5 ps at FF | signoff SO11 |
+| `clk_core` skew and insertion, with `clk_cfg` and the macros | 80 ps, 420 ps | 52.0 ps and 375.5 ps at SS | `make check-clocks`, F5 |
+| `clk_cfg` leaf mean against `clk_core` | within 40 ps in both modes | -7.2 ps at SS, -3.2 ps at FF, in `func` and `shift` | `make check-clocks`, F5 |
+| lane clock skew and insertion | 80 ps, 350 ps | 28.7 ps and 159.6 ps, worst lane | `make check-clocks`, F5 |
+| clock pin slew at TT | 60 ps | 28.7 ps | signoff SO11 |
+| port register skew, `clk_core` in `func` | 47.1 ps | 25.9 ps at SS | signoff SO11 |
+| Gray pointer buses | 200 ps spread, 600 ps launch to first synchronizer | 8.7 ps and 107.8 ps, worst bus | `make check-gray`, F5 |
+| clock trunk on M5 to M7 | the trunk | 93.0% of the trunk wire | `scripts/report_clock_layers.py`, F5 |
 | segment start to first sample | 17 cycles, fixed | 17 for every segment | signoff bench |
 | throughput | one word per cycle | 1000 words per thousand cycles | signoff bench |
 | lane skew | three words, no lost or repeated word | no loss at three words with four unrelated lane phases; aligned at 4.5 words | `test=lanes`, `test=lane_skew` |
-| SLVT share | at most 32% of cells | 0.5% | `make check-vt`, F4 |
-| static IR drop | 3% per rail | 1.81% on VDD, 1.77% on VSS, worst at the predistorter macros | signoff SO8 |
-| die area | 20,720 um2 (outline at RTL freeze) | 20,719 um2 | signoff SO8 |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, signoff `routing`, `drc` and `lvs` pass | G5, D4, SO8 |
-| size | about 53,000 cells | 55,530 cells at synthesis (51,272 logic cells), 5% over the plan | signoff SO8 |
-| power at TT | | 56.3 mW on the workload | signoff SO8 |
+| SLVT share | at most 32% of cells | 0.5% | `make check-vt`, F5 |
+| static IR drop | 3% per rail | 1.81% on VDD, 1.77% on VSS, worst at the predistorter macros | signoff SO11 |
+| die area | 20,720 um2 (outline at RTL freeze) | 20,719 um2 | signoff SO11 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, signoff `routing`, `drc` and `lvs` pass | F5, SO11 |
+| size | about 53,000 cells | 55,530 cells at synthesis (51,272 logic cells), 5% over the plan; 60,206 placed | signoff SO11 |
+| power at TT | | 56.3 mW on the workload | signoff SO11 |
 
 ## Closed and open
 
@@ -61,31 +59,35 @@ Closed:
   `rtl` (every RTL register pairs with a netlist register of its name) pass.
 - the layout: scan (12 chains), the clock trees with a tap buffer and a pin buffer for each macro clock pin and the
   trunk on M5 to M7, hold repaired with one corner loaded per session in both modes after the tree and in test mode
-  again at global route, detailed routing with no violation, fill, GDS, on the outline frozen at RTL freeze.
-  signoff's `structure`, `placement`, `macros`, `grid`, `routing`, `power`, `ir`, `crossings`, `drc`, `lvs`, `corners`,
-  `parasitics`, `sdc`, `constrained`, `exceptions`, `clocks` and `goals` pass (SO8).
-- setup, hold, removal and recovery in both modes at every corner (`slack` has no miss in SO8), the clock pin slew
-  and port skew, and the die area. Every timing session of the flow times the kit's clock gates as sign-off does,
-  without their test-enable condition (`runs/r08_closure.rst`).
+  again at global route, where the same one-corner sessions repair slew, detailed routing with no violation, the ECO
+  stage, fill, GDS, on the outline frozen at RTL freeze. signoff's `structure`, `placement`, `macros`, `grid`,
+  `routing`, `power`, `ir`, `crossings`, `drc`, `lvs`, `corners`, `parasitics`, `electrical`, `sdc`, `constrained`,
+  `exceptions`, `clocks` and `goals` pass (SO11).
+- setup, hold, removal and recovery in both modes at every corner, signal slew at every corner, the clock pin slew
+  and port skew, and the die area (SO11). Every timing session of the flow times the kit's clock gates as sign-off
+  does, without their test-enable condition (`runs/r08_closure.rst`).
 - the project's own checks: `check-floorplan`, `check-sdc`, `check-xprop`, `check-scan` (all 12 chains on the final
-  netlist), `check-vt`, `check-clocks` and `check-gray` pass on F4; each was seen failing on a bad input.
+  netlist), `check-vt`, `check-clocks` and `check-gray` pass on F5; each was seen failing on a bad input.
+- the ECO stage in `make signoff`: four rounds, each in one mode at one corner, repair only a miss of their own and
+  leave the changed nets unrouted, and one detailed route then routes them with every other wire kept. On F5 every
+  round found its mode and corner met and the stage passed the routed database on (`runs/r09_closure.rst`).
 - the hand-off views by `make views` (LEF, netlists, SPEF, stand-alone SDC per mode and corner, Liberty models), with
   the models compared to the flat block by `make check-model` (run V1 in `runs/r06_views.rst`, repeated on F2; not
-  rerun on F3 or F4).
+  rerun on F3 to F5).
 - the design review's findings with their covering runs, and W1 to W7 with their outcome, in
   `doc/design_review.rst`; the integration notes in `doc/integration.rst`.
 
 Open:
 
-- signal slew at FF (its row in `signoff/pending`): 332.0 ps against 320 on 22 inputs of `net5153` in F4. The
-  global-route repair with both corners loaded did not see it; the one-corner sessions repair it since 620f57b, which
-  no full run has carried yet.
-- hold at FF stands at +0.2 ps and setup in `func` at SS at +13.6 ps (SO8): met, with little to spare.
+- the ECO route when a round has repaired something. On a copy of F3 with one repair buffer (E5), the router's first
+  pass over the whole block took 33 minutes and left 422 markers, and its second pass removed none; E3 on F4 read the
+  same. The rounds leave every other wire exactly as detailed routing wrote it, so the markers lie in the router's own
+  routing as it reads it back.
+  The route stage stops after five passes and then fails. F5 needed no repair, so this did not bear on its sign-off
+  (`runs/r09_closure.rst`).
+- hold at FF stands at +0.6 ps and setup in `func` at SS at +14.1 ps (SO11): met, with little to spare. The ECO
+  rounds read both within 0.1 ps of sign-off, so a miss there would be repaired by the ECO stage.
 - `make check-model`: the AXI input hold arcs of the SS models read 28.8 ps pessimistic against a 28 ps tolerance (F2).
-- the ECO stage (`make eco`): neither way tried routes an ECO within a sign-off run. Hiding the distant wires routed to
-  0 violations in about 45 minutes, but the round's own check fails it on 45 rerouted nearby nets; keeping every wire
-  in view (E2) ran 40 minutes in the router at 20 GB without a result. The ECO stays out of `make signoff`, and the
-  final views come from the routed database (`runs/r07_closure.rst`, `runs/r08_closure.rst`).
 - three mutants survive that change no output the specification fixes; W6 and W7 have no fix.
 
 ## Release 1.0
@@ -131,12 +133,12 @@ passed in a fresh clone of commit aececc5 with an empty HOME and a new build fol
 fresh clone of 457937f in 21 minutes at low priority beside a detailed route (run P10). `.ci/run` keeps its build
 folder under `/var/cache/txdsp-ci`, keyed by the tool versions, the kit and the thread count.
 
-`make signoff` builds the block to GDS and runs every own check and the full `signoff run`. In F3 the stages from the
-floorplan to the final views took about 2 hours 10 minutes at eight threads, 1 hour 23 minutes of it in detailed
-routing, and the own checks and the sign-off run 50 minutes (SO7); F4's detailed route took 91 minutes. Give it `SIGNOFF_FLAGS="-j 8 --record"` after a
-change that moves the main figures. `make views` writes the
-hand-off views into `build/txdsp/views/` and `make check-model` compares the timing models with the flat block. Stage
-targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make eco`. Own checks:
+`make signoff` builds the block to GDS, runs the ECO stage, and then every own check and the full `signoff run`. F5
+took 2 hours 42 minutes at eight threads from an empty build folder, 1 hour 15 minutes of it in the detailed-route
+session and 47 minutes in the own checks and the sign-off run; the ECO stage took 8 minutes on F5, where it had
+nothing to repair. Give it `SIGNOFF_FLAGS="-j 8 --record"` after a change that moves the main figures. `make views`
+writes the hand-off views into `build/txdsp/views/` and `make check-model` compares the timing models with the flat block. Stage
+targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`. Own checks:
 `make check-floorplan`, `make check-sdc`, `make check-xprop`, `make check-scan`, `make check-vt`, `make check-clocks`,
 `make check-gray`; the last four take `CHECK_DB=` for another database. `make power-sources` writes the bump feed points
 into `signoff/txdsp.toml`. `python3 model/gen_cases.py` regenerates `tests/cases/`. Build products go to `build/`,
