@@ -139,3 +139,33 @@ antenna, rebuilt, levels, faults and record not applicable. ``runs/signoff.csv``
    PASS  electrical   13 of 13 items passed, 495 s
    PASS  slack        48 of 48 items passed, 505 s
    SIGNOFF PASS txdsp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+V2: hand-off views on F5
+------------------------
+
+``make views check-model`` on F5's final database at b3134bf (three sessions at a time, 15 minutes). The check failed
+in ``func`` and ``shift`` at SS on the AXI input hold, as in V1 and on F2, and passed at TT and FF:
+
+.. code-block:: text
+
+   group         check  ports flat_worst model_worst  diff_min  diff_max diff_mean  worst_port
+   axi_input     hold      73       27.3       -3.4     -30.7     -30.6     -30.7  s_axi_awaddr[9]
+   axi_input     setup     73      689.3      669.2     -20.1     -20.1     -20.1  s_axi_awaddr[14]
+   MODEL CHECK func_SS FAILED: 73 ports
+
+Model less flat in ps (the lowest difference of each group):
+
+.. code-block:: text
+
+   group          check   func SS  func TT  func FF  shift SS  shift FF
+   merge_input    setup    +4.9     +4.6     +4.0     +4.9      +4.0
+   merge_input    hold     -4.6     -4.5     -4.1     -4.6      -4.1
+   merge_output   setup    -4.6     -4.4     -4.0     -4.6      -4.0
+   merge_output   hold     +4.6     +4.2     +3.6     +4.6      +3.6
+   axi_input      setup   -20.1    -14.5    -11.5    -20.1     -11.5
+   axi_input      hold    -30.7    -23.0    -18.1    -30.7     -18.1
+   axi_output     setup    -5.1     -4.2     -3.2     -5.1      -3.2
+   axi_output     hold     +5.2     +3.9     +2.9     +5.2      +2.9
+
+The cause is that of V1 (``runs/r06_views.rst``): the flat block credits the AXI inputs the clock path that they share
+with the ``clk_cfg`` gate, and a model cannot. The difference grew by 1.1 ps from V1, and the check stays failed.

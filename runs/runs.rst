@@ -371,6 +371,24 @@ that rest on the fakeram models are estimates.
      - 0
      - drc pass
      - 28 checks pass; every own check passes
+   * - P11
+     - f3b5b9c
+     - placement, clean clone of fb379a3, stages from the CI build cache
+     -
+     -
+     -
+     -
+     -
+     - ``bash .ci/run`` passed (8.5 minutes)
+   * - V2
+     - f3b5b9c
+     - make views and make check-model on F5, at b3134bf
+     -
+     -
+     -
+     -
+     -
+     - model check: AXI input hold 30.7 ps pessimistic at SS; every other group within 6 ps
 
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.

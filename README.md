@@ -72,8 +72,8 @@ Closed:
   leave the changed nets unrouted, and one detailed route then routes them with every other wire kept. On F5 every
   round found its mode and corner met and the stage passed the routed database on (`runs/r09_closure.rst`).
 - the hand-off views by `make views` (LEF, netlists, SPEF, stand-alone SDC per mode and corner, Liberty models), with
-  the models compared to the flat block by `make check-model` (run V1 in `runs/r06_views.rst`, repeated on F2; not
-  rerun on F3 to F5).
+  the models compared to the flat block by `make check-model` (run V1 in `runs/r06_views.rst`, repeated on F2, and
+  V2 on F5 in `runs/r09_closure.rst`).
 - the design review's findings with their covering runs, and W1 to W7 with their outcome, in
   `doc/design_review.rst`; the integration notes in `doc/integration.rst`.
 
@@ -87,7 +87,9 @@ Open:
   (`runs/r09_closure.rst`).
 - hold at FF stands at +0.6 ps and setup in `func` at SS at +14.1 ps (SO11): met, with little to spare. The ECO
   rounds read both within 0.1 ps of sign-off, so a miss there would be repaired by the ECO stage.
-- `make check-model`: the AXI input hold arcs of the SS models read 28.8 ps pessimistic against a 28 ps tolerance (F2).
+- `make check-model` (V2 on F5): the AXI input hold arcs of the SS models read 30.7 ps pessimistic against the check's
+  28 ps, -3.4 ps in the model where the flat block reads +27.3 ps, since the flat block credits those inputs the clock
+  path that they share with the `clk_cfg` gate. Every other group at every corner agrees within 6 ps.
 - three mutants survive that change no output the specification fixes; W6 and W7 have no fix.
 
 ## Release 1.0
@@ -130,7 +132,9 @@ The test command, which `.ci/run` calls:
 It runs signoff's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, floorplan and placement, and
 then the floorplan and constraint checks and `signoff run --early` side by side on the placed database. `bash .ci/run`
 passed in a fresh clone of commit aececc5 with an empty HOME and a new build folder in 19 minutes (run P9), and in a
-fresh clone of 457937f in 21 minutes at low priority beside a detailed route (run P10). `.ci/run` keeps its build
+fresh clone of 457937f in 21 minutes at low priority beside a detailed route (run P10). In a fresh clone of fb379a3
+with an empty HOME it passed in 8.5 minutes (run P11), with synthesis and placement taken from the build cache, whose
+input hashes had not changed. `.ci/run` keeps its build
 folder under `/var/cache/txdsp-ci`, keyed by the tool versions, the kit and the thread count.
 
 `make signoff` builds the block to GDS, runs the ECO stage, and then every own check and the full `signoff run`. F5
