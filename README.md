@@ -82,11 +82,11 @@ Open:
 - the ECO route when a round has repaired something. On a copy of F3 with one repair buffer (E5), the router's first
   pass over the whole block took 33 minutes and left 422 markers, and its second pass removed none; E3 on F4 read the
   same. The rounds leave every other wire exactly as detailed routing wrote it, so the markers lie in the router's own
-  routing as it reads it back.
-  The route stage stops after five passes and then fails. F5 needed no repair, so this did not bear on its sign-off
-  (`runs/r09_closure.rst`).
+  routing as it reads it back. The route stage stops after five passes and then fails. F5 needed no repair, so this
+  did not bear on its sign-off (`runs/r09_closure.rst`).
 - hold at FF stands at +0.6 ps and setup in `func` at SS at +14.1 ps (SO11): met, with little to spare. The ECO
-  rounds read both within 0.1 ps of sign-off, so a miss there would be repaired by the ECO stage.
+  rounds read both within 0.1 ps of sign-off, so they would find a miss there, but its repair could not yet be
+  routed (above).
 - `make check-model` (V2 on F5): the AXI input hold arcs of the SS models read 30.7 ps pessimistic against the check's
   28 ps, -3.4 ps in the model where the flat block reads +27.3 ps, since the flat block credits those inputs the clock
   path that they share with the `clk_cfg` gate. Every other group at every corner agrees within 6 ps.
