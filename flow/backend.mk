@@ -89,10 +89,11 @@ $(BUILD)/6_final.gds: $(BUILD)/stamps/final.sha
 	$(PYTHON_EXE) flow/lib/layout_image.py $(BUILD)/6_final.def $(BUILD)/reports/6_final.png
 
 # ECO
-# Four rounds on the routed database, each in one mode at one corner: setup, hold and slew in the
+# Four rounds on the routed database, each in one mode at one corner: setup and hold in the
 # functional mode, then hold and removal in test mode. A round that finds nothing to repair passes
-# its database on unchanged. The nets the rounds changed are then routed in one detailed route,
-# which keeps every other wire; with none, the route stage passes its source on too.
+# its database on unchanged. If any round changed a net, the route stage then routes the whole
+# block again from the guides, since a route that kept the other wires did not converge here (E3,
+# E5 in the run records); with none, it passes its source on too.
 ECO_INPUTS := $(STAGE_LIBS) flow/stages/eco.tcl flow/txdsp/fill.tcl
 ECO_FUNC   := $(ECO_INPUTS) flow/txdsp/eco_func.tcl
 ECO_SHIFT  := $(ECO_INPUTS) constraints/txdsp_shift.sdc flow/txdsp/eco_shift.tcl

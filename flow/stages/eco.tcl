@@ -64,9 +64,12 @@ set before_setup [worst_slack -max]
 set before_hold [worst_slack -min]
 
 # A round acts only on a miss in its mode and corner, and then repairs to its margins. On a block
-# that meets timing the rounds pass the routed database on, and nothing is routed again.
+# that meets timing the rounds pass the routed database on, and nothing is routed again. A copy
+# takes the time it is made, since Tcl gives it the source's, and make would then find it older
+# than the round's stamp and run the round again.
 if {$before_setup >= 0.0 && $before_hold >= 0.0} {
   file copy -force $source_db $target_db
+  file mtime $target_db [clock seconds]
   puts [format "eco: %s met, setup %.1f ps, hold %.1f ps, nothing repaired" $round $before_setup $before_hold]
   exit
 }
@@ -129,6 +132,7 @@ puts [format "eco: %d nets touched, %d cells added" [llength $touched] $new_cell
 # A round that changed nothing passes its source on as it is.
 if {[llength $touched] == 0} {
   file copy -force $source_db $target_db
+  file mtime $target_db [clock seconds]
   puts [format "eco: %s unchanged, setup %.1f ps, hold %.1f ps" $round $before_setup $before_hold]
   exit
 }

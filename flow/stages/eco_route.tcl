@@ -3,8 +3,8 @@ source flow/lib/kit.tcl
 source flow/lib/report.tcl
 
 # ECO ROUTE
-# Routes the nets that the ECO rounds left without wires, from ECO_SOURCE to ECO_TARGET. Every
-# other wire stays in the router's view as it is. With nothing to route, the source is passed on.
+# Routes the block again when the ECO rounds left nets without wires, from ECO_SOURCE to
+# ECO_TARGET. With nothing to route, the source is passed on, as a copy with the time it was made.
 set source_db $::env(ECO_SOURCE)
 set target_db $::env(ECO_TARGET)
 set work_dir [file dirname $target_db]
@@ -28,46 +28,26 @@ set unrouted [open_nets]
 puts [format "eco route: %d nets without wires" [llength $unrouted]]
 if {[llength $unrouted] == 0} {
   file copy -force $source_db $target_db
+  file mtime $target_db [clock seconds]
   exit
 }
 
 # DETAILED ROUTE
-# The router can stop on a pin it finds no access to (DRT-1231), on a net the edit did not touch
-# but that runs beside a new cell: such a net loses its wires too, and the route starts again.
-# Each pass of the router visits the whole block, about half an hour here, and on a block it had
-# routed clean it left some 420 markers that its next pass did not reduce (E3, E5), so the route
-# stops after five passes and the stage then fails on the markers left.
-set route_start [clock seconds]
-set drc_report $report_dir/5_5_eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    tee -variable route_log [list detailed_route -output_drc $drc_report -save_guide_updates -verbose 1 \
-      -droute_end_iter 5 -drc_report_iter_step 1]
-  } message]
-  if {!$failed} {
-    break
-  }
-  if {![string match "*DRT-1231*" $message] || $attempt == 3} {
-    error "eco route: detailed route failed on attempt $attempt: $message"
-  }
-  set released 0
-  foreach phrase [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $route_log]] {
-    set pin [lindex $phrase 1]
-    set term [$block findITerm $pin]
-    if {$term eq "NULL"} {
-      set term [$block findBTerm $pin]
-    }
-    set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr released
-      puts "eco route: $pin has no access point, net [$net getName] unrouted"
-    }
-  }
-  if {$released == 0} {
-    error "eco route: DRT-1231 named no routed net to release"
+# A detailed route that kept every other wire in view left some 420 markers in its first pass over
+# the whole block, half an hour each, and its next pass removed none (E3, E5). So every signal
+# and clock wire goes, and the router routes the whole block again from the guides, which the
+# ECO rounds updated for the nets they changed. The power grid's special wires stay.
+set released 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr released
   }
 }
+puts [format "eco route: wires of %d more nets released, the block is routed again" $released]
+set route_start [clock seconds]
+set drc_report $report_dir/5_5_eco_drc.rpt
+detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 
 # ROUTE CHECKS
@@ -81,8 +61,8 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 set left [open_nets]
-puts [format "eco route: %.1f min in %d attempts, %d markers, %d nets without wires" \
-  $route_minutes $attempt $markers [llength $left]]
+puts [format "eco route: %.1f min, %d markers, %d nets without wires" \
+  $route_minutes $markers [llength $left]]
 if {$markers > 0 || [llength $left] > 0} {
   error "eco route: failed its route checks (without wires: [lrange $left 0 9])"
 }
