@@ -354,8 +354,8 @@ Weaknesses found later
        ``shift`` constraints loaded, one corner per session, after the tree and again at global route, timing the
        clock gates without their test-enable condition as sign-off does. In SO5 two endpoints missed by up to 6.6 ps
        at FF and removal on ``core_rst_n`` by 29.1 ps at SS; in SO8 (F4) test-mode hold and removal pass at every
-       corner (removal +9.2 ps at worst, FF), and in SO11 (F5) too (removal +8.4 ps at worst, FF).
-     - ``signoff slack`` in ``shift`` (runs SO5, SO7, SO8, SO11).
+       corner (removal +9.2 ps at worst, FF), and in SO11 (F5) and SO12 (F6) too (removal +8.4 ps at worst, FF).
+     - ``signoff slack`` in ``shift`` (runs SO5, SO7, SO8, SO11, SO12).
    * - W4
      - The predistorter column read 4.3 to 4.7% of static drop on VDD, against 2.4 to 3.0% beside it, although a bump
        pair sits over each group (B4).

@@ -409,27 +409,29 @@ loads one mode at one corner, so that no fast view carries the slow corner's clo
      - timing models for ``func`` at SS, TT and FF and ``shift`` at SS and FF, each with an early file for
        ``read_liberty -min``, written without a driving cell on the clock ports
 
-The models were compared with the flat block's timing at the same corner (``make check-model``, run V1 on F1 and V2
-on F5). The merge port arcs and the AXI outputs agree within 6 ps at every corner. The AXI inputs read up to 30.7 ps
-pessimistic for hold and 20.1 ps for setup at SS in V2, where the flat block reads their hold at +27.3 ps and the
-model at -3.4 ps, because the flat block credits them the clock path they share with the ``clk_cfg`` gate,
-which a register outside the block does not share. The models relate the AXI arcs to ``clk_core``, since the timer
-cannot write arcs against a clock generated inside the block, so the top must time them against its own ``clk_cfg``
-edge. The reset ports have no arcs in the models. The models rest on the typical-only SRAM views like every other
-figure.
+The models were compared with the flat block's timing at the same corner (``make check-model``, run V1 on F1, V2 on F5
+and V3 on F6; V2 and V3 read the same). The merge port arcs and the AXI outputs agree within 6 ps at every corner. The
+AXI inputs read up to 30.7 ps pessimistic for hold and 20.1 ps for setup at SS in V2, where the flat block reads their
+hold at +27.3 ps and the model at -3.4 ps, because the flat block credits them the clock path they share with the
+``clk_cfg`` gate, which a register outside the block does not share. The models relate the AXI arcs to ``clk_core``,
+since the timer cannot write arcs against a clock generated inside the block, so the top must time them against its
+own ``clk_cfg`` edge. The reset ports have no arcs in the models. The models rest on the typical-only SRAM views like
+every other figure.
 
 
 Open items
 ----------
 
-These are the open items after sign-off run SO11 on F5 (``runs/r09_closure.rst``), which ended in SIGNOFF PASS.
-Figures above that name F1, SO4 or F2 have not been read again on F5 unless stated.
+These are the open items after sign-off run SO12 on F6 (``runs/r10_closure.rst``), which ended in SIGNOFF PASS with
+the figures of SO11 on F5. Figures above that name F1, SO4 or F2 have not been read again on F5 or F6 unless stated.
 
-- The die is 20,719 um2 on the outline frozen at RTL freeze (SO11). The pin map above is that of F1, which had the
-  same outline; F5's pins were not compared with it.
-- The final views come from the ECO stage's database, which on F5 is the routed database passed on unchanged, since no
-  mode or corner had a miss. An ECO that has to route a repair does not yet converge on this block (E5 in the run
-  records), so a late change would need a new detailed route.
-- The timing models read the AXI input hold at SS 30.7 ps pessimistic (V2 on F5), past the check's 28 ps, so a top
-  that times the block by its model reads those inputs' hold at -3.4 ps at SS where the flat block has +27.3 ps.
+- The die is 20,719 um2 on the outline frozen at RTL freeze (SO12). The pin map above is that of F1, which had the
+  same outline; the pins of F5 and F6 were not compared with it.
+- The final views come from the ECO stage's database, which on F6 is the routed database passed on unchanged, since
+  no mode or corner had a miss. A late repair is routed by a whole new detailed route (E6 in the run records: 0
+  violations in about two hours), which changes the parasitics of every net, so the views of such a block must be
+  written and compared again.
+- The timing models read the AXI input hold at SS 30.7 ps pessimistic (V2 on F5, V3 on F6), past the check's 28 ps,
+  so a top that times the block by its model reads those inputs' hold at -3.4 ps at SS where the flat block has
+  +27.3 ps.
 - Three mutants survive that change no output the specification fixes, and W6 and W7 of the design review have no fix.

@@ -96,8 +96,8 @@ E5: the route stage on E4's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 E5 ran ``flow/stages/eco_route.tcl`` on E4's result (F3 with one buffer, 2 nets without wires) at six threads beside
-F5's sign-off and the first stages of the run F6 below, at low priority from its second pass on. Pin access took 6 minutes. The router's
-log:
+F5's sign-off and the first stages of a full run that the machine's shutdown later cut off, at low priority from its
+second pass on. Pin access took 6 minutes. The router's log:
 
 .. code-block:: text
 

@@ -389,7 +389,70 @@ that rest on the fakeram models are estimates.
      -
      -
      - model check: AXI input hold 30.7 ps pessimistic at SS; every other group within 6 ps
-
+   * - C7 to F6
+     - f3b5b9c
+     - make signoff at 5a96b02, fresh clone, empty build folder, newly laid machine: every stage to GDS, the ECO
+       stage (all rounds met, database passed on)
+     - +14.1 (SO12); -0.4 at global route
+     -
+     - +0.6 (SO12)
+     - 0
+     - 0 router violations in 90 minutes
+     - 60,206 cells, die 20,719 um2; 3 hours 5 minutes in all
+   * - SO12
+     - f3b5b9c
+     - make signoff on F6, --record, SIGNOFF PASS
+     - +14.1
+     - 0
+     - +0.6
+     - 0
+     - drc pass
+     - 28 checks pass; every own check passes; every figure as in SO11
+   * - V3
+     - f3b5b9c
+     - make views and make check-model on F6, at 5a96b02
+     -
+     -
+     -
+     -
+     -
+     - model check as V2: AXI input hold 30.7 ps pessimistic at SS; every other group within 6 ps
+   * - P12
+     - f3b5b9c
+     - placement, fresh clone of 57d6523, empty HOME, empty build cache on a newly laid machine
+     -
+     -
+     -
+     -
+     -
+     - ``bash .ci/run`` passed (18 minutes, beside E6's detailed route)
+   * - E6
+     - f3b5b9c
+     - ``func`` FF round of 5a96b02 forced to repair on a copy of F6, then the route stage of 57d6523
+     -
+     -
+     - +0.6 before, +4.0 after in the round's estimate (FF)
+     -
+     - 0 router violations; the whole block routed again in 118 minutes at six threads
+     - 3 hold buffers, 6 nets to route
+   * - SO13
+     - f3b5b9c
+     - make signoff at 57d6523 on F6 (rounds rerun, database passed on), --record, SIGNOFF PASS
+     - +14.1
+     - 0
+     - +0.6
+     - 0
+     - drc pass
+     - 28 checks pass; every own check passes; figures as SO12
+   * - SO14
+     - f3b5b9c
+     - make signoff on E6's database (route stage of 57d6523), SIGNOFF PASS
+     - +14.1
+     - 0
+     - +4.5
+     - 0
+     - drc pass
+     - 29 checks pass, ``record`` within tolerance of SO12; every own check passes
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
 P7 to E1 ran the flow of 302e076 with the fill stage and the test-mode constraints of db4e7e3 (the routed stages
@@ -412,6 +475,9 @@ Records of the runs that decided something:
   full runs F3 and F4 with sign-off runs SO7 and SO8, and the ECO attempt E2.
 - ``r09_closure.rst``: the fast-corner slew repair in the full run F5, the ECO stage in ``make signoff`` (E3 to E5),
   and sign-off runs SO10 and SO11.
+- ``r10_closure.rst``: the full run F6 from an empty build folder at one commit (SO12), the views V3, and the ECO
+  route that routes the whole block again (E6, SO14), and SO13 at 57d6523 on F6.
 
 ``txdsp_place.png`` and ``txdsp_route.png`` are drawn by ``flow/lib/layout_image.py`` from a placed DEF of the P
-rows and the final DEF of F5 at 700 pixels, without the fill cells.
+rows and the final DEF of F5 at 700 pixels, without the fill cells; F6's final DEF draws the same picture pixel for
+pixel.

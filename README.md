@@ -7,48 +7,44 @@ through interpolated tables, and hands two 8-bit samples per dimension per cycle
 as one level, `txdsp`, in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with ten SRAM macros and the modes `func` and
 `shift`. The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Final block of run F5, fill cells not drawn](runs/txdsp_route.png)
+![Final block of run F6, fill cells not drawn](runs/txdsp_route.png)
 
-The block is **signed off**: sign-off run SO11 on run F5 ended in SIGNOFF PASS, with every check of `signoff run`
-passed or not applicable in both modes at SS, TT and FF, every own check of `make signoff` passing, and
-`signoff/pending` empty. The timing-model check of the hand-off views is the one own check outside `make signoff` that
-is still open (below).
-
-F5 began from an empty build folder in a fresh clone of commit 1c294b0, with `make signoff THREADS=8
-SIGNOFF_FLAGS="-j 8 --record"` (run SO10). SO10 failed only on the pending row for the slew at FF, which nothing
-failed any more. With that row dropped, `make signoff` with the same arguments at commit b3134bf in the same build
-folder ran the ECO stage, which found every mode and corner met and passed the routed database on, then the final
-views, every own check and SO11; synthesis to fill were not rerun, since their inputs hash the same at both commits.
-`runs/signoff.csv` is recorded from SO11. The RTL is frozen at f9dea33 with one change since, the W1 fix in
-f3b5b9c.
+The block is **signed off**: run F6, `make signoff THREADS=8 SIGNOFF_FLAGS="-j 8 --record"` from an empty build
+folder in a fresh clone of commit 5a96b02, ended in SIGNOFF PASS (sign-off run SO12), with every check of `signoff
+run` passed or not applicable in both modes at SS, TT and FF, every own check of `make signoff` passing, and
+`signoff/pending` empty. `runs/signoff.csv` is recorded from SO12. F6 repeats the figures of the earlier run F5 (SO11)
+item for item. The timing-model check of the hand-off views is the one own check outside `make signoff` that is still
+open (below). At 57d6523, which changes only the ECO stage, `make signoff` in F6's build folder reran the ECO rounds
+and ended in SIGNOFF PASS with SO12's figures (SO13). The commits after it change only the run records and the
+documents. The RTL is frozen at f9dea33 with one change since, the W1 fix in f3b5b9c.
 
 ## Targets and results
 
-Figures from sign-off run SO11 on the final database of run F5 unless the row names another run (records in `runs/`).
+Figures from sign-off run SO12 on the final database of run F6 unless the row names another run (records in `runs/`).
 Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, both modes, SS with 5% OCV | slack >= 0 at 0.941 ns | +14.1 ps in `func`, +219.9 ps in `shift` | signoff SO11 |
-| hold, both modes, SS, TT and FF | slack >= 0 | +0.6 ps at FF, +9.9 ps at TT, +13.7 ps at SS, in both modes | signoff SO11 |
-| removal, both modes | slack >= 0 | `func` +28.9 ps (FF); `shift` +18.6 ps SS, +11.7 ps TT, +8.4 ps FF | signoff SO11 |
-| signal slew | Liberty limits, 320 ps | 262.8 ps at SS, 246.2 ps at TT, 256.5 ps at FF | signoff SO11 |
-| `clk_core` skew and insertion, with `clk_cfg` and the macros | 80 ps, 420 ps | 52.0 ps and 375.5 ps at SS | `make check-clocks`, F5 |
-| `clk_cfg` leaf mean against `clk_core` | within 40 ps in both modes | -7.2 ps at SS, -3.2 ps at FF, in `func` and `shift` | `make check-clocks`, F5 |
-| lane clock skew and insertion | 80 ps, 350 ps | 28.7 ps and 159.6 ps, worst lane | `make check-clocks`, F5 |
-| clock pin slew at TT | 60 ps | 28.7 ps | signoff SO11 |
-| port register skew, `clk_core` in `func` | 47.1 ps | 25.9 ps at SS | signoff SO11 |
-| Gray pointer buses | 200 ps spread, 600 ps launch to first synchronizer | 8.7 ps and 107.8 ps, worst bus | `make check-gray`, F5 |
-| clock trunk on M5 to M7 | the trunk | 93.0% of the trunk wire | `scripts/report_clock_layers.py`, F5 |
+| setup, both modes, SS with 5% OCV | slack >= 0 at 0.941 ns | +14.1 ps in `func`, +219.9 ps in `shift` | signoff SO12 |
+| hold, both modes, SS, TT and FF | slack >= 0 | +0.6 ps at FF, +9.9 ps at TT, +13.7 ps at SS, in both modes | signoff SO12 |
+| removal, both modes | slack >= 0 | `func` +28.9 ps (FF); `shift` +18.6 ps SS, +11.7 ps TT, +8.4 ps FF | signoff SO12 |
+| signal slew | Liberty limits, 320 ps | 262.8 ps at SS, 246.2 ps at TT, 256.5 ps at FF | signoff SO12 |
+| `clk_core` skew and insertion, with `clk_cfg` and the macros | 80 ps, 420 ps | 52.0 ps and 375.5 ps at SS | `make check-clocks`, F6 |
+| `clk_cfg` leaf mean against `clk_core` | within 40 ps in both modes | -7.2 ps at SS, -3.2 ps at FF, in `func` and `shift` | `make check-clocks`, F6 |
+| lane clock skew and insertion | 80 ps, 350 ps | 28.7 ps and 159.6 ps, worst lane | `make check-clocks`, F6 |
+| clock pin slew at TT | 60 ps | 28.7 ps | signoff SO12 |
+| port register skew, `clk_core` in `func` | 47.1 ps | 25.9 ps at SS | signoff SO12 |
+| Gray pointer buses | 200 ps spread, 600 ps launch to first synchronizer | 8.7 ps and 107.8 ps, worst bus | `make check-gray`, F6 |
+| clock trunk on M5 to M7 | the trunk | 93.0% of the trunk wire | `scripts/report_clock_layers.py`, F6 |
 | segment start to first sample | 17 cycles, fixed | 17 for every segment | signoff bench |
 | throughput | one word per cycle | 1000 words per thousand cycles | signoff bench |
 | lane skew | three words, no lost or repeated word | no loss at three words with four unrelated lane phases; aligned at 4.5 words | `test=lanes`, `test=lane_skew` |
-| SLVT share | at most 32% of cells | 0.5% | `make check-vt`, F5 |
-| static IR drop | 3% per rail | 1.81% on VDD, 1.77% on VSS, worst at the predistorter macros | signoff SO11 |
-| die area | 20,720 um2 (outline at RTL freeze) | 20,719 um2 | signoff SO11 |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, signoff `routing`, `drc` and `lvs` pass | F5, SO11 |
-| size | about 53,000 cells | 55,530 cells at synthesis (51,272 logic cells), 5% over the plan; 60,206 placed | signoff SO11 |
-| power at TT | | 56.3 mW on the workload | signoff SO11 |
+| SLVT share | at most 32% of cells | 0.5% | `make check-vt`, F6 |
+| static IR drop | 3% per rail | 1.81% on VDD, 1.77% on VSS, worst at the predistorter macros | signoff SO12 |
+| die area | 20,720 um2 (outline at RTL freeze) | 20,719 um2 | signoff SO12 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, signoff `routing`, `drc` and `lvs` pass | F6, SO12 |
+| size | about 53,000 cells | 55,530 cells at synthesis (51,272 logic cells), 5% over the plan; 60,206 placed | signoff SO12 |
+| power at TT | | 56.3 mW on the workload | signoff SO12 |
 
 ## Closed and open
 
@@ -62,34 +58,38 @@ Closed:
   again at global route, where the same one-corner sessions repair slew, detailed routing with no violation, the ECO
   stage, fill, GDS, on the outline frozen at RTL freeze. signoff's `structure`, `placement`, `macros`, `grid`,
   `routing`, `power`, `ir`, `crossings`, `drc`, `lvs`, `corners`, `parasitics`, `electrical`, `sdc`, `constrained`,
-  `exceptions`, `clocks` and `goals` pass (SO11).
+  `exceptions`, `clocks` and `goals` pass (SO12).
 - setup, hold, removal and recovery in both modes at every corner, signal slew at every corner, the clock pin slew
-  and port skew, and the die area (SO11). Every timing session of the flow times the kit's clock gates as sign-off
+  and port skew, and the die area (SO12). Every timing session of the flow times the kit's clock gates as sign-off
   does, without their test-enable condition (`runs/r08_closure.rst`).
 - the project's own checks: `check-floorplan`, `check-sdc`, `check-xprop`, `check-scan` (all 12 chains on the final
-  netlist), `check-vt`, `check-clocks` and `check-gray` pass on F5; each was seen failing on a bad input.
+  netlist), `check-vt`, `check-clocks` and `check-gray` pass on F6; each was seen failing on a bad input.
 - the ECO stage in `make signoff`: four rounds, each in one mode at one corner, repair only a miss of their own and
-  leave the changed nets unrouted, and one detailed route then routes them with every other wire kept. On F5 every
-  round found its mode and corner met and the stage passed the routed database on (`runs/r09_closure.rst`).
+  leave the changed nets unrouted. If any did, the route stage routes the whole block again from the guides. On F6
+  every round found its mode and corner met and the stage passed the routed database on. On a copy of F6 that a
+  forced round gave three hold buffers (E6), the route stage converged to 0 violations in 118 minutes at six
+  threads, and sign-off run SO14 on its result ended in SIGNOFF PASS, with hold at FF at +4.5 ps and setup in
+  `func` at SS at +14.1 ps (`runs/r10_closure.rst`).
 - the hand-off views by `make views` (LEF, netlists, SPEF, stand-alone SDC per mode and corner, Liberty models), with
   the models compared to the flat block by `make check-model` (run V1 in `runs/r06_views.rst`, repeated on F2, and
-  V2 on F5 in `runs/r09_closure.rst`).
+  V2 on F5 in `runs/r09_closure.rst`, V3 on F6 in `runs/r10_closure.rst`).
 - the design review's findings with their covering runs, and W1 to W7 with their outcome, in
   `doc/design_review.rst`; the integration notes in `doc/integration.rst`.
 
 Open:
 
-- the ECO route when a round has repaired something. On a copy of F3 with one repair buffer (E5), the router's first
-  pass over the whole block took 33 minutes and left 422 markers, and its second pass removed none; E3 on F4 read the
-  same. The rounds leave every other wire exactly as detailed routing wrote it, so the markers lie in the router's own
-  routing as it reads it back. The route stage stops after five passes and then fails. F5 needed no repair, so this
-  did not bear on its sign-off (`runs/r09_closure.rst`).
-- hold at FF stands at +0.6 ps and setup in `func` at SS at +14.1 ps (SO11): met, with little to spare. The ECO
-  rounds read both within 0.1 ps of sign-off, so they would find a miss there, but its repair could not yet be
-  routed (above).
-- `make check-model` (V2 on F5): the AXI input hold arcs of the SS models read 30.7 ps pessimistic against the check's
-  28 ps, -3.4 ps in the model where the flat block reads +27.3 ps, since the flat block credits those inputs the clock
-  path that they share with the `clk_cfg` gate. Every other group at every corner agrees within 6 ps.
+- the ECO route keeps no wire: a repair of any size costs a whole detailed route, about two hours, and changes the
+  wires of every net, and the rounds are not repeated on the routed result, which sign-off alone then judges. A route
+  that kept the other wires left some 420 markers that its next pass did not reduce (E3, E5 in
+  `runs/r09_closure.rst`). Where they lay was not found, and a route that holds the other nets as special wires was
+  not tried.
+- hold at FF stands at +0.6 ps and setup in `func` at SS at +14.1 ps (SO12): met, with little to spare. The ECO
+  rounds read both within 0.1 ps of sign-off, so they would find a miss there and repair it, at the cost of a whole
+  detailed route (above).
+- `make check-model` (V2 on F5, V3 on F6): the AXI input hold arcs of the SS models read 30.7 ps pessimistic against
+  the check's 28 ps, -3.4 ps in the model where the flat block reads +27.3 ps, since the flat block credits those
+  inputs the clock path that they share with the `clk_cfg` gate. Every other group at every corner agrees within
+  6 ps.
 - three mutants survive that change no output the specification fixes; W6 and W7 have no fix.
 
 ## Release 1.0
@@ -134,13 +134,15 @@ then the floorplan and constraint checks and `signoff run --early` side by side 
 passed in a fresh clone of commit aececc5 with an empty HOME and a new build folder in 19 minutes (run P9), and in a
 fresh clone of 457937f in 21 minutes at low priority beside a detailed route (run P10). In a fresh clone of fb379a3
 with an empty HOME it passed in 8.5 minutes (run P11), with synthesis and placement taken from the build cache, whose
-input hashes had not changed. `.ci/run` keeps its build
-folder under `/var/cache/txdsp-ci`, keyed by the tool versions, the kit and the thread count.
+input hashes had not changed. On a newly laid machine with an empty build cache, in a fresh clone of 57d6523 with an
+empty HOME, it passed in 18 minutes beside a six-thread detailed route (run P12). `.ci/run` keeps its build folder
+under `/var/cache/txdsp-ci`, keyed by the tool versions, the kit and the thread count.
 
-`make signoff` builds the block to GDS, runs the ECO stage, and then every own check and the full `signoff run`. F5
-took 2 hours 42 minutes at eight threads from an empty build folder, 1 hour 15 minutes of it in the detailed-route
-session and 47 minutes in the own checks and the sign-off run; the ECO stage took 8 minutes on F5, where it had
-nothing to repair. Give it `SIGNOFF_FLAGS="-j 8 --record"` after a change that moves the main figures. `make views`
+`make signoff` builds the block to GDS, runs the ECO stage, and then every own check and the full `signoff run`. F6
+took 3 hours 5 minutes at eight threads from an empty build folder, 1 hour 35 minutes of it in the detailed-route
+session and 42 minutes in the own checks and the sign-off run; the ECO stage took 6 minutes on F6, where it had
+nothing to repair. With a repair to route, the stage routes the whole block again (118 minutes at six threads in
+E6). Give it `SIGNOFF_FLAGS="-j 8 --record"` after a change that moves the main figures. `make views`
 writes the hand-off views into `build/txdsp/views/` and `make check-model` compares the timing models with the flat block. Stage
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`. Own checks:
 `make check-floorplan`, `make check-sdc`, `make check-xprop`, `make check-scan`, `make check-vt`, `make check-clocks`,
