@@ -8,9 +8,10 @@ ten SRAM macros. Lanes enter on the west edge, merge samples leave on the east e
 ports, registers and their timing at the ports are given in the TXDSP ports and registers document, and the
 architecture in the TXDSP specification.
 
-The block is not signed off. The last sign-off run, SO5 on the final database F2, ended in SIGNOFF FAIL, and the open
-items are listed at the end. Every figure below names the run that made it. Figures of F1, D1 and SO4 come from the RTL
-of commit f9dea33, those of F2 and SO5 from the RTL with the W1 fix (f3b5b9c).
+The block is signed off. Run F6 built it with ``make signoff`` from an empty build folder, and its sign-off run SO12
+ended in SIGNOFF PASS with every own check of ``make signoff`` passing. The hand-off views were written and compared on
+the same database (V3). Every figure below names the run that made it, and all of them come from F6, SO12 and V3. The
+RTL is that of the W1 fix (f3b5b9c), unchanged since. The items that stay open are listed at the end.
 
 
 Pin map
@@ -18,7 +19,7 @@ Pin map
 
 Pins sit on the die boundary, on M4 on the west and east edges and on M5 on the north and south edges. Each pin is
 0.096 x 0.024 um, placed on a 0.048 um grid. Positions below are pin centers in um from the die's lower left
-corner, read from the final DEF of run F1. The floorplan spreads each group evenly over its stretch of edge.
+corner, read from the final DEF of run F6. The floorplan spreads each group evenly over its stretch of edge.
 
 .. list-table::
    :header-rows: 1
@@ -60,11 +61,12 @@ of the east edge. ``lane_rclk_N`` sits in the middle of its own lane's data pins
 15.708.
 
 The block routes signals on M1 to M7 and builds its grid up to M7. M8 and M9 carry a mesh that stands for the chip grid
-over the block. The supply pins are the M9 straps of that mesh, 1.6 um wide on a 21.6 um pitch and running north to
-south from y = 2.151 to 129.609:
+over the block. The supply pins are the M9 straps of that mesh, 1.6 um wide on a 5.4 um pitch per net and running
+north to south (F6):
 
-- ``VDD`` at x = 8.76 + 21.6k for k = 0 to 6 (8.76 to 138.36),
-- ``VSS`` at x = 5.16 + 21.6k for k = 0 to 6 (5.16 to 134.76), 3.6 um west of each ``VDD`` strap.
+- ``VDD`` at x = 7.86 + 5.4k for k = 0 to 27 (7.86 to 153.66), from y = 2.151 to 129.609,
+- ``VSS`` at x = 5.16 + 5.4k for k = 0 to 27 (5.16 to 150.96), from y = 2.151 to 130.160, 2.7 um west of each
+  ``VDD`` strap.
 
 
 Clocks
@@ -95,40 +97,39 @@ to each other, and the block crosses them itself.
      - value
      - run
    * - ``clk_core`` register arrival, mean (min to max)
-     - 344.5 ps (318.6 to 377.8 ps), 5714 registers
-     - F1
-   * - ``clk_core`` register spread, target 80 ps
-     - 59.2 ps
-     - F1
-   * - ``clk_core`` latest macro clock pin (pattern macro), target 420 ps
-     - 399.2 ps, spread 80.6 ps with the macros
-     - SO4 (``make check-clocks``)
+     - 347.7 ps (326.8 to 375.5 ps), 5850 registers
+     - F6
+   * - ``clk_core`` register spread
+     - 48.6 ps
+     - F6
+   * - ``clk_core`` latest clock pin and spread with ``clk_cfg`` and the macros, targets 420 ps and 80 ps
+     - 375.5 ps and 52.0 ps
+     - F6 (``make check-clocks``)
    * - ``clk_core`` register arrival, mean, as sign-off measures it
-     - 322.2 ps at SS, 239.1 ps at TT, 192.0 ps at FF
-     - SO4
+     - 325.2 ps at SS, 240.9 ps at TT, 193.3 ps at FF
+     - SO12
    * - ``clk_core`` port registers, largest offset from the mean (limit 47.1 ps)
-     - 23.6 ps at SS, 16.8 ps at TT, 13.5 ps at FF
-     - SO4
+     - 25.9 ps at SS, 19.7 ps at TT, 16.3 ps at FF
+     - SO12
    * - ``clk_cfg`` register arrival, mean
-     - 340.6 ps (flow), 318.5 ps (sign-off)
-     - F1, SO4
+     - 340.5 ps (flow), 318.2 ps (sign-off)
+     - F6, SO12
    * - ``clk_cfg`` mean against ``clk_core`` mean, limit 40 ps
-     - -3.9 ps at SS, -2.4 ps at FF
-     - SO4 (``make check-clocks``)
+     - -7.2 ps at SS, -3.2 ps at FF
+     - F6 (``make check-clocks``)
    * - lane clock register arrival, mean, lanes 0 to 3
-     - 149.3, 148.7, 153.5 and 154.5 ps
-     - F1
-   * - lane clock register arrival, latest and spread, target 350 ps and 80 ps
-     - 159.3 ps and 33.6 ps (lane 3)
-     - F1
+     - 147.5, 149.6, 152.2 and 155.0 ps
+     - F6
+   * - lane clock register arrival, latest and spread, targets 350 ps and 80 ps
+     - 159.6 ps and 28.7 ps (lane 3)
+     - F6
    * - lane clock register arrival, mean, as sign-off measures it
-     - 137.9, 137.3, 142.0 and 142.8 ps
-     - SO4
+     - 136.3, 138.2, 140.7 and 143.4 ps
+     - SO12
 
 The flow's figures come from its final clock report with its own extraction, and the sign-off figures from signoff's
-``clocks`` check, which extracts again per corner. The two differ by 10 to 25 ps. Since the closure runs of
-``runs/r07_closure.rst`` each macro clock pin has a buffer of its own, placed at the pin by the clock-tree stage, so the
-macro figures of F1 above are from before that change.
+``clocks`` check, which extracts again per corner. The two differ by 10 to 25 ps. Each macro clock pin has a buffer of
+its own, placed at the pin by the clock-tree stage.
 
 
 Port budgets
@@ -180,7 +181,7 @@ input or output delay of the ``func`` constraints, the inside part is the rest o
 
 The merge unit receives ``merge_valid`` and ``merge_sample`` straight from register 17, which stands beside the east
 pins. The constraints require them to settle within 329.4 ps of the block's mean ``clk_core`` arrival at SS, with 5%
-OCV and 28 ps of setup uncertainty counted inside the block, and setup passes at SS in SO1 and SO4. The merge unit
+OCV and 28 ps of setup uncertainty counted inside the block, and setup passes at SS in SO12. The merge unit
 therefore has 611.8 ps for the wire and its own setup. The outputs do not change before the mean arrival, so the merge
 unit's hold margin must come from its own side. ``merge_sample`` is zero whenever ``merge_valid`` is low.
 ``merge_seg_start`` must arrive at the pin within 611.8 ps of the same mean arrival, and it is captured by register 1
@@ -199,7 +200,7 @@ Test mode
 ``clk_core``, it stops the divider from being reset, and it makes every reset come straight from its port, with the
 lane write sides cleared directly by ``lane_rst_n_N``. ``scan_en`` is the shift enable of all 12 chains and the test
 enable of every clock gate but the ``clk_cfg`` gate. Every clock shifts at 5 ns from its own port. The flops with an
-asynchronous reset (reset synchronizers, lane pointers and the lane lock state, 156 flops in F1) are in no chain.
+asynchronous reset (reset synchronizers, lane pointers and the lane lock state, 164 flops in F6) are in no chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -212,19 +213,16 @@ asynchronous reset (reset synchronizers, lane pointers and the lane lock state, 
    * - 0 to 3
      - ``lane_rclk_0`` to ``lane_rclk_3``, one each
      - 338
-     - F1
-   * - 4, 6, 8, 10
+     - F6
+   * - 4 to 11
      - ``clk_core`` and ``clk_cfg``
-     - 774
-     - F1
-   * - 5, 7, 9, 11
-     - ``clk_core`` and ``clk_cfg``
-     - 773
-     - F1
+     - 783
+     - F6
 
-The chain lengths were traced through the scan inputs of the final netlist of F1, 7540 flops in all, which is the
-count that ``make check-scan`` reported when it shifted every chain intact in run SO4. The longest chain takes 774
-shift cycles, 3.87 us per load at 5 ns. Test-mode timing is open (see Open items).
+The chain lengths were traced through the scan inputs of the final netlist of F6, 7616 flops in all, and ``make
+check-scan`` shifted every chain intact on that netlist. The longest chain takes 783 shift cycles, 3.92 us per load at
+5 ns. Test-mode timing passes at every corner in SO12: setup +219.9 ps at SS, hold +0.6 ps at FF and removal +8.4 ps
+at FF, the worst of the three corners.
 
 
 Test-mode input clocks
@@ -290,8 +288,12 @@ We expect the chip to bring the block up as follows:
 - Release ``core_rst_n`` and ``cfg_rst_n`` in either order. Neither reset alone stops ``clk_cfg``, and after both the
   configuration synchronizer holds for two ``clk_cfg`` edges on its own.
 - Release each lane reset only when its lane clock runs and the PCS has link, with ``lane_valid_N`` high in every lane
-  cycle. A lane clock that stays stopped past the release can make the lanes lock one marker period apart (see Open
-  items).
+  cycle. Since the W1 fix a lane clock that stays stopped past the release no longer makes the lanes lock a marker
+  period apart.
+- Assert a lane's reset whenever its clock stops or its link drops, and hold it until the clock runs again. In this
+  release a lane clock that stops without its reset can give wrong rows after the relock (W6), and so can a lane reset
+  while another lane's clock is stopped without its own reset (W7). With every stop covered by its lane's reset
+  neither case arises.
 - Software then loads the distribution table, the pattern and the predistorter tables, which have no reset content,
   while the engine is stopped, then the shadow set, and arms COMMIT with run = 1. The first segment start that finds
   the COMMIT ready loads it.
@@ -320,7 +322,7 @@ sign-off configuration (mode ``func``) were written by the flow from the floorpl
   8 um south of the group's center.
 - Each bump is moved across onto the nearest M9 strap of its own net, as the bump map would be drawn, and fed at the
   center and both edges of a 16 um pad along each strap under the pad. The M8 and M9 straps stand at a 5.4 um pitch,
-  so a pad covers three straps of its net, which gives 11 bumps and 99 feed points per net (run SO5).
+  so a pad covers three straps of its net, which gives 11 bumps and 99 feed points per net (run SO12).
 
 .. list-table:: Bump centers as fed in sign-off (um)
    :header-rows: 1
@@ -330,11 +332,11 @@ sign-off configuration (mode ``func``) were written by the flow from the floorpl
      - grid bumps
      - predistorter bumps
    * - ``VDD``
-     - x = 8.76, 73.56, 116.76 by y = 10.98, 54.90, 98.82
-     - (138.36, 104.96) and (138.36, 42.32)
+     - x = 13.26, 67.26, 115.86 by y = 10.98, 54.90, 98.82
+     - (137.46, 104.96) and (137.46, 42.32)
    * - ``VSS``
-     - x = 48.36, 91.56, 134.76 by y = 32.94, 76.86, 120.78
-     - (134.76, 88.96) and (134.76, 26.32)
+     - x = 37.56, 91.56, 145.56 by y = 32.94, 76.86, 120.78
+     - (140.16, 88.96) and (140.16, 26.32)
 
 .. list-table:: Power and drop
    :header-rows: 1
@@ -344,21 +346,21 @@ sign-off configuration (mode ``func``) were written by the flow from the floorpl
      - value
      - run
    * - power at TT, ``test=workload``, mode ``func``
-     - 56.4 mW (about 1.80 W for 32 engines)
-     - SO5
+     - 56.3 mW (about 1.80 W for 32 engines)
+     - SO12
    * - of which macro power
      - 39.0 mW
-     - SO4
+     - SO12
    * - static drop on ``VDD``, limit 3%
-     - 1.96% (13.7 mV), at predistorter table 7
-     - SO5
+     - 1.81% (12.7 mV), at predistorter table 3
+     - SO12
    * - static drop on ``VSS``, limit 3%
-     - 1.88% (13.1 mV), at predistorter table 1
-     - SO5
+     - 1.77% (12.4 mV), at predistorter table 4
+     - SO12
 
-The drop is counted from the bumps, so the block takes about two thirds of the 3% and leaves about 1% to the chip grid
-above the bumps, on both rails. With the earlier 21.6 um pitch of M8 and M9 the predistorter column read 4.70% on
-``VDD`` (SO4), most of it in the top straps (``runs/r07_closure.rst``).
+The drop is counted from the bumps, so the block takes about 60% of the 3% and leaves about 1.2% to the chip grid
+above the bumps, on both rails. With an earlier 21.6 um pitch of M8 and M9 the predistorter column read 4.70% on
+``VDD``, most of it in the top straps (``runs/r07_closure.rst``).
 
 
 Typical-only SRAM models
@@ -370,11 +372,11 @@ is an estimate:
 
 - Setup and hold at SS and FF. The macros carry 10% OCV instead of 5%, 240 ps clock to output and 55 ps setup, and
   their inputs need about 50 ps of hold.
-- The clock figures with the macros counted, such as the 399.2 ps pattern macro pin, the 80.6 ps ``clk_core`` spread
-  and the 71.4 ps clock slew at TT on the leaf that carries two predistorter macros.
+- The clock figures with the macros counted, such as the 375.5 ps latest ``clk_core`` pin and the 52.0 ps spread of F6,
+  and the clock pin slew at TT (28.7 ps in SO12).
 - Power. The Liberty views give each macro about 3.0 mW at TT whatever its size, 30.0 mW for the ten, and the sign-off
   macro power table adds 3.0, 1.2 and 0.6 mW per macro, 9.0 mW in all. The two together make the 39.0 mW of macro
-  power in run SO4.
+  power in run SO12.
 - The static drop, which rests on that macro power.
 
 The specification's grid derivation uses the 24.0 mW that the Liberty views give the eight predistorter macros at TT.
@@ -383,7 +385,7 @@ The specification's grid derivation uses the 24.0 mW that the Liberty views give
 Views
 -----
 
-``make views`` writes every view into ``build/views/`` from the database that sign-off judges. Each timing session
+``make views`` writes every view into ``build/txdsp/views/`` from the database that sign-off judges. Each timing session
 loads one mode at one corner, so that no fast view carries the slow corner's clock to output.
 
 .. list-table::
@@ -409,9 +411,9 @@ loads one mode at one corner, so that no fast view carries the slow corner's clo
      - timing models for ``func`` at SS, TT and FF and ``shift`` at SS and FF, each with an early file for
        ``read_liberty -min``, written without a driving cell on the clock ports
 
-The models were compared with the flat block's timing at the same corner (``make check-model``, run V1 on F1, V2 on F5
-and V3 on F6; V2 and V3 read the same). The merge port arcs and the AXI outputs agree within 6 ps at every corner. The
-AXI inputs read up to 30.7 ps pessimistic for hold and 20.1 ps for setup at SS in V2, where the flat block reads their
+The models were compared with the flat block's timing at the same corner (``make check-model``, run V3 on F6). The
+merge port arcs and the AXI outputs agree within 6 ps at every corner. The AXI inputs read up to 30.7 ps pessimistic
+for hold and 20.1 ps for setup at SS, where the flat block reads their
 hold at +27.3 ps and the model at -3.4 ps, because the flat block credits them the clock path they share with the
 ``clk_cfg`` gate, which a register outside the block does not share. The models relate the AXI arcs to ``clk_core``,
 since the timer cannot write arcs against a clock generated inside the block, so the top must time them against its
@@ -422,16 +424,14 @@ every other figure.
 Open items
 ----------
 
-These are the open items after sign-off run SO12 on F6 (``runs/r10_closure.rst``), which ended in SIGNOFF PASS with
-the figures of SO11 on F5. Figures above that name F1, SO4 or F2 have not been read again on F5 or F6 unless stated.
+These are the open items after sign-off run SO12 on F6 (``runs/r10_closure.rst``), which ended in SIGNOFF PASS.
 
-- The die is 20,719 um2 on the outline frozen at RTL freeze (SO12). The pin map above is that of F1, which had the
-  same outline; the pins of F5 and F6 were not compared with it.
-- The final views come from the ECO stage's database, which on F6 is the routed database passed on unchanged, since
-  no mode or corner had a miss. A late repair is routed by a whole new detailed route (E6 in the run records: 0
-  violations in about two hours), which changes the parasitics of every net, so the views of such a block must be
-  written and compared again.
-- The timing models read the AXI input hold at SS 30.7 ps pessimistic (V2 on F5, V3 on F6), past the check's 28 ps,
-  so a top that times the block by its model reads those inputs' hold at -3.4 ps at SS where the flat block has
-  +27.3 ps.
-- Three mutants survive that change no output the specification fixes, and W6 and W7 of the design review have no fix.
+- The timing models read the AXI input hold at SS 30.7 ps pessimistic (V3), past the 28 ps that ``make check-model``
+  allows, so a top that times the block by its model reads those inputs' hold at -3.4 ps at SS where the flat block
+  has +27.3 ps. Flat timing of the top with the block's netlist and SPEF does not carry that pessimism.
+- Hold at FF (+0.6 ps) and setup in ``func`` at SS (+14.1 ps) are met with little to spare (SO12).
+- W6 and W7 of the design review have no fix in this release. The reset rule under Reset sequencing avoids both.
+- The ECO stage routes any repair with a whole new detailed route (E6 in the run records: 0 violations in about two
+  hours), which changes the parasitics of every net. On F6 no mode or corner had a miss, so the final views come from
+  the routed database unchanged.
+- Three mutants survive that change no output the specification fixes.

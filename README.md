@@ -15,8 +15,9 @@ run` passed or not applicable in both modes at SS, TT and FF, every own check of
 `signoff/pending` empty. `runs/signoff.csv` is recorded from SO12. F6 repeats the figures of the earlier run F5 (SO11)
 item for item. The timing-model check of the hand-off views is the one own check outside `make signoff` that is still
 open (below). At 57d6523, which changes only the ECO stage, `make signoff` in F6's build folder reran the ECO rounds
-and ended in SIGNOFF PASS with SO12's figures (SO13). The commits after it change only the run records and the
-documents. The RTL is frozen at f9dea33 with one change since, the W1 fix in f3b5b9c.
+and ended in SIGNOFF PASS with SO12's figures (SO13). The commits after it change only the run records, the documents
+and `.ci/run`, which no build stage reads. Release 1.1 is cut from this state (below). The RTL is frozen at f9dea33
+with one change since, the W1 fix in f3b5b9c.
 
 ## Targets and results
 
@@ -92,29 +93,29 @@ Open:
   6 ps.
 - three mutants survive that change no output the specification fixes; W6 and W7 have no fix.
 
+## Release 1.1
+
+Release 1.1 is the signed-off block of runs F6 and SO12, with the hand-off documents brought to it: the integration
+notes (`doc/integration.rst`) give F6, SO12 and V3 as the current state, and CI now starts every run from an empty
+build folder. The release commit is tagged `v1.1`. Its release run is `make signoff THREADS=8 SIGNOFF_FLAGS="-j 8
+--record"` from an empty build folder in a fresh clone of the release commit, then `make views check-model` and
+`signoff run signoff/txdsp.toml --release` on the same build. The commit after the release commit records that run
+and its verdicts and changes only `runs/`, this README and the documents.
+
+Open in release 1.1:
+
+- the timing model's AXI input hold at SS, 30.7 ps pessimistic against the 28 ps that `make check-model` allows (V3);
+- three surviving mutants, which change no output the specification fixes;
+- W6 and W7 of the design review, which have no fix (the integration notes give the lane reset rule that avoids
+  both);
+- the ECO route, which keeps no wire, so that a late repair costs a whole detailed route.
+
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its block was built by `make signoff` and `make views` from an empty build
-folder in a fresh clone at 531efb0 (runs C3 to F2, SO5 and the views). The commits after 531efb0 change only the
-sign-off configuration, the pending list, the run records and the documents, none of which a build stage reads, so
-the release commit rebuilds the same block. At the release configuration the full sign-off run SO6 ended in SIGNOFF
-OPEN, and `signoff run --release` (run R1) ended in SIGNOFF FAIL with 26 checks passed, since the release bars allow
-nothing open. The block is therefore released **not signed off**.
-
-Signed off in release 1.0: function (bench, coverage, mutants, gate simulation on both netlists, equivalence, the
-`rtl` check), crossings, setup in both modes at every corner (+6.7 ps in `func` at SS), hold in `func` at every
-corner (+0.9 ps at FF), clock skew, insertion and port skew, static IR drop (1.96%), power, placement, routing, DRC,
-LVS, parasitics, electrical rules, constraints and exceptions, and every own check.
-
-Open in release 1.0, with the best figure:
-
-| item | limit | best figure | run |
-|---|---|---|---|
-| test-mode removal, `core_rst_n` to its synchronizer | slack >= 0 | -29.1 ps at SS, 6 endpoints | SO5, SO6 |
-| test-mode hold, lane reset paths | slack >= 0 | -6.6 ps at FF, 2 endpoints | SO5, SO6 |
-| clock pin slew at TT, four `u_lane_rst_sync` flops | 60 ps | 66.2 ps | SO5, SO6 |
-| die area | 20,720 um2 | 20,890 um2 | SO5, SO6 |
-| timing model, AXI input hold at SS | within 28 ps of the flat block | 28.8 ps pessimistic | views on F2 |
+Release 1.0 is commit aececc59cd99115543080c3e37ec9a6235646fcb (tag `v1.0`), built at 531efb0 by `make signoff` and
+`make views` from an empty build folder (runs C3 to F2 and SO5). It is **not signed off**: its full sign-off run SO6
+ended in SIGNOFF OPEN and `signoff run --release` (R1) in SIGNOFF FAIL, with test-mode removal and hold, the clock pin
+slew at TT, the die area and the AXI input hold of the timing model open (row SO6, R1 in `runs/runs.rst`).
 
 ## Tools
 
@@ -130,13 +131,10 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs signoff's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, floorplan and placement, and
-then the floorplan and constraint checks and `signoff run --early` side by side on the placed database. `bash .ci/run`
-passed in a fresh clone of commit aececc5 with an empty HOME and a new build folder in 19 minutes (run P9), and in a
-fresh clone of 457937f in 21 minutes at low priority beside a detailed route (run P10). In a fresh clone of fb379a3
-with an empty HOME it passed in 8.5 minutes (run P11), with synthesis and placement taken from the build cache, whose
-input hashes had not changed. On a newly laid machine with an empty build cache, in a fresh clone of 57d6523 with an
-empty HOME, it passed in 18 minutes beside a six-thread detailed route (run P12). `.ci/run` keeps its build folder
-under `/var/cache/txdsp-ci`, keyed by the tool versions, the kit and the thread count.
+then the floorplan and constraint checks and `signoff run --early` side by side on the placed database. `.ci/run`
+links `build/` to a new empty folder under `/var/cache` and removes it when it ends, so every CI run builds every
+stage that it checks. Cold runs took 18 to 19 minutes (P9 at aececc5, P12 at 57d6523, each in a fresh clone with an
+empty HOME).
 
 `make signoff` builds the block to GDS, runs the ECO stage, and then every own check and the full `signoff run`. F6
 took 3 hours 5 minutes at eight threads from an empty build folder, 1 hour 35 minutes of it in the detailed-route
