@@ -11,7 +11,9 @@ architecture in the TXDSP specification.
 The block is signed off. Run F6 built it with ``make signoff`` from an empty build folder, and its sign-off run SO12
 ended in SIGNOFF PASS with every own check of ``make signoff`` passing. The hand-off views were written and compared on
 the same database (V3). Every figure below names the run that made it, and all of them come from F6, SO12 and V3. The
-RTL is that of the W1 fix (f3b5b9c), unchanged since. The items that stay open are listed at the end.
+RTL is that of the W1 fix (f3b5b9c), unchanged since. The release run of release 1.1, F7 at commit 6b573fc, built the
+same database byte for byte, and its runs SO15, V4 and R3 (``signoff run --release``, SIGNOFF PASS) repeated every
+figure. The items that stay open are listed at the end.
 
 
 Pin map

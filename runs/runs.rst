@@ -453,6 +453,52 @@ that rest on the fakeram models are estimates.
      - 0
      - drc pass
      - 29 checks pass, ``record`` within tolerance of SO12; every own check passes
+   * - P13
+     - f3b5b9c
+     - placement, fresh clone of 6b573fc, empty HOME, new build folder removed at the end
+     -
+     -
+     -
+     -
+     -
+     - ``bash .ci/run`` passed (22 minutes, beside F7)
+   * - R2
+     - f3b5b9c
+     - ``signoff run --release`` on F6's build at d0f3012
+     - +14.1
+     - 0
+     - +0.6
+     - 0
+     - drc pass
+     - SIGNOFF PASS, 29 checks pass
+   * - F7, SO15
+     - f3b5b9c
+     - release run: make signoff from an empty build folder, fresh clone of 6b573fc (release 1.1), --record
+     - +14.1
+     - 0
+     - +0.6
+     - 0
+     - 0 router violations in 86 minutes
+     - SIGNOFF PASS, 28 checks pass; every own check passes; final DEF and netlist byte for byte F6's; 3 hours 9
+       minutes
+   * - V4
+     - f3b5b9c
+     - make views and make check-model on F7
+     -
+     -
+     -
+     -
+     -
+     - model check as V3: AXI input hold 30.7 ps pessimistic at SS; every other group within 6 ps
+   * - R3
+     - f3b5b9c
+     - ``signoff run --release`` on F7
+     - +14.1
+     - 0
+     - +0.6
+     - 0
+     - drc pass
+     - SIGNOFF PASS, 29 checks pass, ``record`` within tolerance of ``runs/signoff.csv``
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
 P7 to E1 ran the flow of 302e076 with the fill stage and the test-mode constraints of db4e7e3 (the routed stages
@@ -477,7 +523,9 @@ Records of the runs that decided something:
   and sign-off runs SO10 and SO11.
 - ``r10_closure.rst``: the full run F6 from an empty build folder at one commit (SO12), the views V3, and the ECO
   route that routes the whole block again (E6, SO14), and SO13 at 57d6523 on F6.
+- ``r11_release.rst``: release 1.1, its release run F7 from an empty build folder (SO15), the release bars (R2, R3),
+  the views V4 and CI from an empty build folder (P13).
 
 ``txdsp_place.png`` and ``txdsp_route.png`` are drawn by ``flow/lib/layout_image.py`` from a placed DEF of the P
 rows and the final DEF of F5 at 700 pixels, without the fill cells; F6's final DEF draws the same picture pixel for
-pixel.
+pixel, and F7's final DEF is F6's byte for byte.

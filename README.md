@@ -7,45 +7,46 @@ through interpolated tables, and hands two 8-bit samples per dimension per cycle
 as one level, `txdsp`, in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with ten SRAM macros and the modes `func` and
 `shift`. The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Final block of run F6, fill cells not drawn](runs/txdsp_route.png)
+![Final block of release 1.1 (runs F6 and F7), fill cells not drawn](runs/txdsp_route.png)
 
-The block is **signed off**: run F6, `make signoff THREADS=8 SIGNOFF_FLAGS="-j 8 --record"` from an empty build
-folder in a fresh clone of commit 5a96b02, ended in SIGNOFF PASS (sign-off run SO12), with every check of `signoff
-run` passed or not applicable in both modes at SS, TT and FF, every own check of `make signoff` passing, and
-`signoff/pending` empty. `runs/signoff.csv` is recorded from SO12. F6 repeats the figures of the earlier run F5 (SO11)
-item for item. The timing-model check of the hand-off views is the one own check outside `make signoff` that is still
-open (below). At 57d6523, which changes only the ECO stage, `make signoff` in F6's build folder reran the ECO rounds
-and ended in SIGNOFF PASS with SO12's figures (SO13). The commits after it change only the run records, the documents
-and `.ci/run`, which no build stage reads. Release 1.1 is cut from this state (below). The RTL is frozen at f9dea33
+The block is **signed off** and released as release 1.1, commit 6b573fcc57edc63ec4e8801ed4f4037abe4a38d9 (tag
+`v1.1`). Its release run F7, `make signoff THREADS=8 SIGNOFF_FLAGS="-j 8 --record"` from an empty build folder in a
+fresh clone of that commit, ended in SIGNOFF PASS (sign-off run SO15) with every check of `signoff run` passed or not
+applicable in both modes at SS, TT and FF, every own check of `make signoff` passing, and `signoff/pending` empty.
+`signoff run --release` on the same build ended in SIGNOFF PASS (R3). F7 repeats the earlier run F6 (SO12) exactly:
+the same final DEF and netlist byte for byte, and the same `runs/signoff.csv`. The timing-model check of the hand-off
+views (`make check-model`, V4) is the one own check outside `make signoff` that is still open (below). The commits
+after the release commit change only the run records, this README and the documents. The RTL is frozen at f9dea33
 with one change since, the W1 fix in f3b5b9c.
 
 ## Targets and results
 
-Figures from sign-off run SO12 on the final database of run F6 unless the row names another run (records in `runs/`).
+Figures from sign-off run SO15 on the final database of the release run F7 unless the row names another run (records
+in `runs/`). SO12 on F6 gave the same figures.
 Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, both modes, SS with 5% OCV | slack >= 0 at 0.941 ns | +14.1 ps in `func`, +219.9 ps in `shift` | signoff SO12 |
-| hold, both modes, SS, TT and FF | slack >= 0 | +0.6 ps at FF, +9.9 ps at TT, +13.7 ps at SS, in both modes | signoff SO12 |
-| removal, both modes | slack >= 0 | `func` +28.9 ps (FF); `shift` +18.6 ps SS, +11.7 ps TT, +8.4 ps FF | signoff SO12 |
-| signal slew | Liberty limits, 320 ps | 262.8 ps at SS, 246.2 ps at TT, 256.5 ps at FF | signoff SO12 |
-| `clk_core` skew and insertion, with `clk_cfg` and the macros | 80 ps, 420 ps | 52.0 ps and 375.5 ps at SS | `make check-clocks`, F6 |
-| `clk_cfg` leaf mean against `clk_core` | within 40 ps in both modes | -7.2 ps at SS, -3.2 ps at FF, in `func` and `shift` | `make check-clocks`, F6 |
-| lane clock skew and insertion | 80 ps, 350 ps | 28.7 ps and 159.6 ps, worst lane | `make check-clocks`, F6 |
-| clock pin slew at TT | 60 ps | 28.7 ps | signoff SO12 |
-| port register skew, `clk_core` in `func` | 47.1 ps | 25.9 ps at SS | signoff SO12 |
-| Gray pointer buses | 200 ps spread, 600 ps launch to first synchronizer | 8.7 ps and 107.8 ps, worst bus | `make check-gray`, F6 |
-| clock trunk on M5 to M7 | the trunk | 93.0% of the trunk wire | `scripts/report_clock_layers.py`, F6 |
+| setup, both modes, SS with 5% OCV | slack >= 0 at 0.941 ns | +14.1 ps in `func`, +219.9 ps in `shift` | signoff SO15 |
+| hold, both modes, SS, TT and FF | slack >= 0 | +0.6 ps at FF, +9.9 ps at TT, +13.7 ps at SS, in both modes | signoff SO15 |
+| removal, both modes | slack >= 0 | `func` +28.9 ps (FF); `shift` +18.6 ps SS, +11.7 ps TT, +8.4 ps FF | signoff SO15 |
+| signal slew | Liberty limits, 320 ps | 262.8 ps at SS, 246.2 ps at TT, 256.5 ps at FF | signoff SO15 |
+| `clk_core` skew and insertion, with `clk_cfg` and the macros | 80 ps, 420 ps | 52.0 ps and 375.5 ps at SS | `make check-clocks`, F7 |
+| `clk_cfg` leaf mean against `clk_core` | within 40 ps in both modes | -7.2 ps at SS, -3.2 ps at FF, in `func` and `shift` | `make check-clocks`, F7 |
+| lane clock skew and insertion | 80 ps, 350 ps | 28.7 ps and 159.6 ps, worst lane | `make check-clocks`, F7 |
+| clock pin slew at TT | 60 ps | 28.7 ps | signoff SO15 |
+| port register skew, `clk_core` in `func` | 47.1 ps | 25.9 ps at SS | signoff SO15 |
+| Gray pointer buses | 200 ps spread, 600 ps launch to first synchronizer | 8.7 ps and 107.8 ps, worst bus | `make check-gray`, F7 |
+| clock trunk on M5 to M7 | the trunk | 93.0% of the trunk wire | `scripts/report_clock_layers.py`, F7 |
 | segment start to first sample | 17 cycles, fixed | 17 for every segment | signoff bench |
 | throughput | one word per cycle | 1000 words per thousand cycles | signoff bench |
 | lane skew | three words, no lost or repeated word | no loss at three words with four unrelated lane phases; aligned at 4.5 words | `test=lanes`, `test=lane_skew` |
-| SLVT share | at most 32% of cells | 0.5% | `make check-vt`, F6 |
-| static IR drop | 3% per rail | 1.81% on VDD, 1.77% on VSS, worst at the predistorter macros | signoff SO12 |
-| die area | 20,720 um2 (outline at RTL freeze) | 20,719 um2 | signoff SO12 |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, signoff `routing`, `drc` and `lvs` pass | F6, SO12 |
-| size | about 53,000 cells | 55,530 cells at synthesis (51,272 logic cells), 5% over the plan; 60,206 placed | signoff SO12 |
-| power at TT | | 56.3 mW on the workload | signoff SO12 |
+| SLVT share | at most 32% of cells | 0.5% | `make check-vt`, F7 |
+| static IR drop | 3% per rail | 1.81% on VDD, 1.77% on VSS, worst at the predistorter macros | signoff SO15 |
+| die area | 20,720 um2 (outline at RTL freeze) | 20,719 um2 | signoff SO15 |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, signoff `routing`, `drc` and `lvs` pass | F7, SO15 |
+| size | about 53,000 cells | 55,530 cells at synthesis (51,272 logic cells), 5% over the plan; 60,206 placed | signoff SO15 |
+| power at TT | | 56.3 mW on the workload | signoff SO15 |
 
 ## Closed and open
 
@@ -59,12 +60,12 @@ Closed:
   again at global route, where the same one-corner sessions repair slew, detailed routing with no violation, the ECO
   stage, fill, GDS, on the outline frozen at RTL freeze. signoff's `structure`, `placement`, `macros`, `grid`,
   `routing`, `power`, `ir`, `crossings`, `drc`, `lvs`, `corners`, `parasitics`, `electrical`, `sdc`, `constrained`,
-  `exceptions`, `clocks` and `goals` pass (SO12).
+  `exceptions`, `clocks` and `goals` pass (SO12, SO15).
 - setup, hold, removal and recovery in both modes at every corner, signal slew at every corner, the clock pin slew
-  and port skew, and the die area (SO12). Every timing session of the flow times the kit's clock gates as sign-off
+  and port skew, and the die area (SO12, SO15). Every timing session of the flow times the kit's clock gates as sign-off
   does, without their test-enable condition (`runs/r08_closure.rst`).
 - the project's own checks: `check-floorplan`, `check-sdc`, `check-xprop`, `check-scan` (all 12 chains on the final
-  netlist), `check-vt`, `check-clocks` and `check-gray` pass on F6; each was seen failing on a bad input.
+  netlist), `check-vt`, `check-clocks` and `check-gray` pass on F6 and F7; each was seen failing on a bad input.
 - the ECO stage in `make signoff`: four rounds, each in one mode at one corner, repair only a miss of their own and
   leave the changed nets unrouted. If any did, the route stage routes the whole block again from the guides. On F6
   every round found its mode and corner met and the stage passed the routed database on. On a copy of F6 that a
@@ -73,7 +74,7 @@ Closed:
   `func` at SS at +14.1 ps (`runs/r10_closure.rst`).
 - the hand-off views by `make views` (LEF, netlists, SPEF, stand-alone SDC per mode and corner, Liberty models), with
   the models compared to the flat block by `make check-model` (run V1 in `runs/r06_views.rst`, repeated on F2, and
-  V2 on F5 in `runs/r09_closure.rst`, V3 on F6 in `runs/r10_closure.rst`).
+  V2 on F5 in `runs/r09_closure.rst`, V3 on F6 in `runs/r10_closure.rst`, V4 on F7 in `runs/r11_release.rst`).
 - the design review's findings with their covering runs, and W1 to W7 with their outcome, in
   `doc/design_review.rst`; the integration notes in `doc/integration.rst`.
 
@@ -84,10 +85,10 @@ Open:
   that kept the other wires left some 420 markers that its next pass did not reduce (E3, E5 in
   `runs/r09_closure.rst`). Where they lay was not found, and a route that holds the other nets as special wires was
   not tried.
-- hold at FF stands at +0.6 ps and setup in `func` at SS at +14.1 ps (SO12): met, with little to spare. The ECO
+- hold at FF stands at +0.6 ps and setup in `func` at SS at +14.1 ps (SO15): met, with little to spare. The ECO
   rounds read both within 0.1 ps of sign-off, so they would find a miss there and repair it, at the cost of a whole
   detailed route (above).
-- `make check-model` (V2 on F5, V3 on F6): the AXI input hold arcs of the SS models read 30.7 ps pessimistic against
+- `make check-model` (V2 on F5, V3 on F6, V4 on F7): the AXI input hold arcs of the SS models read 30.7 ps pessimistic against
   the check's 28 ps, -3.4 ps in the model where the flat block reads +27.3 ps, since the flat block credits those
   inputs the clock path that they share with the `clk_cfg` gate. Every other group at every corner agrees within
   6 ps.
@@ -95,16 +96,19 @@ Open:
 
 ## Release 1.1
 
-Release 1.1 is the signed-off block of runs F6 and SO12, with the hand-off documents brought to it: the integration
-notes (`doc/integration.rst`) give F6, SO12 and V3 as the current state, and CI now starts every run from an empty
-build folder. The release commit is tagged `v1.1`. Its release run is `make signoff THREADS=8 SIGNOFF_FLAGS="-j 8
---record"` from an empty build folder in a fresh clone of the release commit, then `make views check-model` and
-`signoff run signoff/txdsp.toml --release` on the same build. The commit after the release commit records that run
-and its verdicts and changes only `runs/`, this README and the documents.
+Release 1.1 is commit 6b573fcc57edc63ec4e8801ed4f4037abe4a38d9, tagged `v1.1`, and it is **signed off**. It is the
+block of F6 with the hand-off documents brought to it: the integration notes (`doc/integration.rst`) give the
+signed-off database as the current state, and CI starts every run from an empty build folder. Its release run F7,
+`make signoff THREADS=8 SIGNOFF_FLAGS="-j 8 --record"` from an empty build folder in a fresh clone of the release
+commit, ended in SIGNOFF PASS with 28 checks passed and every own check passing (SO15, 3 hours 9 minutes). `make
+views check-model` on the same build wrote every view and failed the model check at SS only (V4), and `signoff run
+signoff/txdsp.toml --release` ended in SIGNOFF PASS with 29 passed (R3). The release commit holds the flow,
+constraints, configuration and documents as they stand; the commit after it adds the release run's records and
+figures to `runs/`, this README and the integration notes, and changes nothing else (`runs/r11_release.rst`).
 
 Open in release 1.1:
 
-- the timing model's AXI input hold at SS, 30.7 ps pessimistic against the 28 ps that `make check-model` allows (V3);
+- the timing model's AXI input hold at SS, 30.7 ps pessimistic against the 28 ps that `make check-model` allows (V4);
 - three surviving mutants, which change no output the specification fixes;
 - W6 and W7 of the design review, which have no fix (the integration notes give the lane reset rule that avoids
   both);
@@ -134,12 +138,13 @@ It runs signoff's `lock`, `design`, `bench`, `coverage` and `mutants` checks, sy
 then the floorplan and constraint checks and `signoff run --early` side by side on the placed database. `.ci/run`
 links `build/` to a new empty folder under `/var/cache` and removes it when it ends, so every CI run builds every
 stage that it checks. Cold runs took 18 to 19 minutes (P9 at aececc5, P12 at 57d6523, each in a fresh clone with an
-empty HOME).
+empty HOME), and 22 minutes beside a full run at eight threads (P13 at the release commit, the first with the
+removed build folder).
 
 `make signoff` builds the block to GDS, runs the ECO stage, and then every own check and the full `signoff run`. F6
 took 3 hours 5 minutes at eight threads from an empty build folder, 1 hour 35 minutes of it in the detailed-route
-session and 42 minutes in the own checks and the sign-off run; the ECO stage took 6 minutes on F6, where it had
-nothing to repair. With a repair to route, the stage routes the whole block again (118 minutes at six threads in
+session and 42 minutes in the own checks and the sign-off run, and F7 took 3 hours 9 minutes. The ECO stage took 6
+minutes on F6, where it had nothing to repair. With a repair to route, the stage routes the whole block again (118 minutes at six threads in
 E6). Give it `SIGNOFF_FLAGS="-j 8 --record"` after a change that moves the main figures. `make views`
 writes the hand-off views into `build/txdsp/views/` and `make check-model` compares the timing models with the flat block. Stage
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`. Own checks:
