@@ -91,9 +91,9 @@ $(BUILD)/6_final.gds: $(BUILD)/stamps/final.sha
 # ECO
 # Four rounds on the routed database, each in one mode at one corner: setup and hold in the
 # functional mode, then hold and removal in test mode. A round that finds nothing to repair passes
-# its database on unchanged. If any round changed a net, the route stage then routes the whole
-# block again from the guides, since a route that kept the other wires did not converge here (E3,
-# E5 in the run records); with none, it passes its source on too.
+# its database on unchanged. If any round changed a net, the route stage routes only the nets
+# without wires, in a scratch session that holds every other net's wires as fixed shapes, and
+# carries the new wires back; with none, it passes its source on too.
 ECO_INPUTS := $(STAGE_LIBS) flow/stages/eco.tcl flow/txdsp/fill.tcl
 ECO_FUNC   := $(ECO_INPUTS) flow/txdsp/eco_func.tcl
 ECO_SHIFT  := $(ECO_INPUTS) constraints/txdsp_shift.sdc flow/txdsp/eco_shift.tcl
