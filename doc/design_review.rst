@@ -372,10 +372,73 @@ Weaknesses found later
        to eight wrong rows after the first relock, because the markers kept at the lock error are matched against the
        restarted lane's next marker. The lane-level simulation showed it in 432 of 2,952 cases, before and after the
        W1 fix.
-     - Open, no fix tried. The loss flag forces a second relock, which counts in RELOCK.
-     - No run covers it.
+     - Open in release 1.1. The cause is that a marker ages only by pops of other lanes after it reaches its head,
+       and while one lane is stopped no lane pops, so the waiting lanes' markers look fresh. The fix for ECO 1 lets
+       every marker expire from the cycle after a lane buffer is seen full until no lane has a head word
+       (``backlog_flush``, one flop). A new lane-level simulation gave 432 of 2,952 failing cases on the released RTL
+       and none with the fix. The fix is a patch on the RTL, not yet an ECO on the routed block.
+     - ``test=lane_stop`` in the ECO 1 patch, which fails on the released RTL (``runs/r12_eco1.rst``).
    * - W7
      - A reset of one lane while another lane's clock is stopped without its own reset fails in 103 of 738 cases of the
        lane-level simulation, unchanged by the W1 fix.
-     - Open, no fix tried.
-     - No run covers it.
+     - Open in release 1.1. Same cause as W6, since the drain after the reset ends at the reset lane's first word
+       while the stopped lane was never reset. The W6 fix covers it: 95 of 738 cases failed in the new lane-level
+       simulation on the released RTL (the setting of the earlier 103 was not recorded) and none with the fix.
+     - ``test=lane_stop`` in the ECO 1 patch, which fails on the released RTL (``runs/r12_eco1.rst``).
+
+
+Review of the ECO 1 fix
+-----------------------
+
+The fix plan for W6 and W7 was reviewed independently before the RTL was written, from the requirements, the
+specification's lane sections and the plan alone. The review worked cases through the candidate RTL in a lane-level
+simulation of its own (179,367 cases) and in the testbench, and found no case with a wrong row at the merge port, a
+hang or a flush that never ends. It reported five faults in the plan's claims, its proposed document text and its
+planned bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ref
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The plan claimed that no budgeted case fills a lane buffer. A marker left out on lane 3, which trails lane 0 by
+       2.94 words, fills lane 0's buffer and sets the flush. Rows are unchanged, but DISCARD reads 69 instead of 64 and
+       LOSS 1 0 0 1 instead of 1 1 1 1.
+     - medium
+     - The rule's reason names any wait of about eight words without pops, not a stopped lane. The specification
+       states that DISCARD and LOSS after a missed marker or a short ``lane_valid`` gap may differ from release 1.1.
+     - ``test=lane_stop``, a marker left out on lane 3, output against the model, counters checked above zero
+   * - L2
+     - The plan's RELOCK count for a stop is wrong when the stop begins while the lanes are unaligned. With lane 0
+       reset 3 or 6 words before lane 2 stops, RELOCK reads 0 in 4,200 of 4,320 cases.
+     - medium
+     - The count is given only for a stop that begins while the lanes are aligned and that no lane reset
+       interrupts. Otherwise the stop counts no RELOCK.
+     - ``test=lane_stop`` checks RELOCK exactly in every case
+   * - L3
+     - The proposed DISCARD wording had no end condition. In the traced W6 case the flush ends at cycle 1799 while the
+       lanes stay unaligned until 1889.
+     - low
+     - "from the cycle after a lane buffer is seen full until a cycle in which no lane has a head word", worded once
+       for both documents.
+     - document text, with release 1.2
+   * - L4
+     - The planned bench run can miss a lock one period off, because lane bits are compared only from a drain start
+       that a segment start has shown. With a single segment start, lanes 1, 2 and 3 stopped at position 13 for 37,
+       37 and 17 words pass on the released RTL.
+     - low
+     - After a stop the run starts a segment at least every 40 cycles until the lanes drain again, and compares every
+       drain.
+     - ``test=lane_stop``, where those three cases fail on the released RTL
+   * - L5
+     - The plan said that only a stall shorter than two word times drops words unseen. Lane 0 stopped at position 1
+       for 9 words gives LOSS 0 1 1 0 while the flush never rises.
+     - low
+     - The margin rests on the sweeps, in which no such case gave a wrong row (0 of 20,000 at spreads of 4.0 to 4.93
+       words).
+     - lane-level simulation only

@@ -499,6 +499,33 @@ that rest on the fakeram models are estimates.
      - 0
      - drc pass
      - SIGNOFF PASS, 29 checks pass, ``record`` within tolerance of ``runs/signoff.csv``
+   * - E7
+     - f3b5b9c
+     - route stage that keeps every other wire, on E6's input (3 hold buffers, 6 open nets), outside make
+     -
+     -
+     - +4.0 at FF (own STA)
+     -
+     - 0 markers in 3.9 minutes at four threads, 3.4 GB
+     - only the 6 nets changed
+   * - E8
+     - f3b5b9c
+     - 602390f's route on E6's input, first pass and one more, to find the markers of E3 and E5
+     -
+     -
+     -
+     -
+     - 432, then 417 markers in 94 minutes, 19.9 GB
+     - all metal spacing at clock trunk pins (non-default rule) against the grid
+   * - E9, SO16
+     - f3b5b9c
+     - make signoff at 7f8c567 on a copy of F7 with E6's forced round database
+     - +14.1
+     - 0
+     - +4.0
+     - 0
+     - 0 markers, route stage 2.6 minutes
+     - SIGNOFF PASS, 29 checks pass, ``record`` within tolerance; every own check passes
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
 P7 to E1 ran the flow of 302e076 with the fill stage and the test-mode constraints of db4e7e3 (the routed stages
@@ -525,6 +552,8 @@ Records of the runs that decided something:
   route that routes the whole block again (E6, SO14), and SO13 at 57d6523 on F6.
 - ``r11_release.rst``: release 1.1, its release run F7 from an empty build folder (SO15), the release bars (R2, R3),
   the views V4 and CI from an empty build folder (P13).
+- ``r12_eco1.rst``: ECO 1 so far, the lane-stop bench run, the fix and its review, the count after synthesis, and
+  the ECO route that keeps every other wire (E7 to E9, SO16).
 
 ``txdsp_place.png`` and ``txdsp_route.png`` are drawn by ``flow/lib/layout_image.py`` from a placed DEF of the P
 rows and the final DEF of F5 at 700 pixels, without the fill cells; F6's final DEF draws the same picture pixel for

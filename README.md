@@ -67,11 +67,11 @@ Closed:
 - the project's own checks: `check-floorplan`, `check-sdc`, `check-xprop`, `check-scan` (all 12 chains on the final
   netlist), `check-vt`, `check-clocks` and `check-gray` pass on F6 and F7; each was seen failing on a bad input.
 - the ECO stage in `make signoff`: four rounds, each in one mode at one corner, repair only a miss of their own and
-  leave the changed nets unrouted. If any did, the route stage routes the whole block again from the guides. On F6
-  every round found its mode and corner met and the stage passed the routed database on. On a copy of F6 that a
-  forced round gave three hold buffers (E6), the route stage converged to 0 violations in 118 minutes at six
-  threads, and sign-off run SO14 on its result ended in SIGNOFF PASS, with hold at FF at +4.5 ps and setup in
-  `func` at SS at +14.1 ps (`runs/r10_closure.rst`).
+  leave the changed nets unrouted. If any did, the route stage (7f8c567) routes only those nets and keeps every other
+  wire. On F6 and F7 every round found its mode and corner met and the stage passed the routed database on. On a copy
+  of F7 that a forced round gave three hold buffers (E9), the stage routed their six nets in 2.6 minutes with no
+  marker and no other net changed, and sign-off run SO16 ended in SIGNOFF PASS with hold at FF at +4.0 ps and every
+  own check passing (`runs/r12_eco1.rst`). The stage it replaced routed the whole block again (118 minutes, E6).
 - the hand-off views by `make views` (LEF, netlists, SPEF, stand-alone SDC per mode and corner, Liberty models), with
   the models compared to the flat block by `make check-model` (run V1 in `runs/r06_views.rst`, repeated on F2, and
   V2 on F5 in `runs/r09_closure.rst`, V3 on F6 in `runs/r10_closure.rst`, V4 on F7 in `runs/r11_release.rst`).
@@ -80,19 +80,20 @@ Closed:
 
 Open:
 
-- the ECO route keeps no wire: a repair of any size costs a whole detailed route, about two hours, and changes the
-  wires of every net, and the rounds are not repeated on the routed result, which sign-off alone then judges. A route
-  that kept the other wires left some 420 markers that its next pass did not reduce (E3, E5 in
-  `runs/r09_closure.rst`). Where they lay was not found, and a route that holds the other nets as special wires was
-  not tried.
+- the ECO rounds are not repeated on the routed result of a repair, which sign-off alone then judges.
 - hold at FF stands at +0.6 ps and setup in `func` at SS at +14.1 ps (SO15): met, with little to spare. The ECO
-  rounds read both within 0.1 ps of sign-off, so they would find a miss there and repair it, at the cost of a whole
-  detailed route (above).
+  rounds read both within 0.1 ps of sign-off, so they would find a miss there and repair it.
 - `make check-model` (V2 on F5, V3 on F6, V4 on F7): the AXI input hold arcs of the SS models read 30.7 ps pessimistic against
   the check's 28 ps, -3.4 ps in the model where the flat block reads +27.3 ps, since the flat block credits those
   inputs the clock path that they share with the `clk_cfg` gate. Every other group at every corner agrees within
   6 ps.
-- three mutants survive that change no output the specification fixes; W6 and W7 have no fix.
+- three mutants survive that change no output the specification fixes.
+- W6 and W7 (wrong rows after a lane clock stops without its reset) are open in release 1.1 and go in as ECO 1 on
+  its routed block. Done so far (`runs/r12_eco1.rst`): the bench run `test=lane_stop`, which fails on the released
+  RTL, the fix (one flop that lets every marker expire while a lane buffer has been seen full), reviewed before it
+  was written (L1 to L5 in `doc/design_review.rst`), and both as one patch in `eco/`. Not done: the functional ECO
+  on the routed database, its sign-off configuration, the specification and interface text of the fix, and
+  release 1.2.
 
 ## Release 1.1
 
@@ -112,7 +113,8 @@ Open in release 1.1:
 - three surviving mutants, which change no output the specification fixes;
 - W6 and W7 of the design review, which have no fix (the integration notes give the lane reset rule that avoids
   both);
-- the ECO route, which keeps no wire, so that a late repair costs a whole detailed route.
+- the ECO route, which keeps no wire, so that a late repair costs a whole detailed route (changed after the release
+  by 7f8c567, see the ECO stage under Closed).
 
 ## Release 1.0
 
@@ -144,11 +146,11 @@ removed build folder).
 `make signoff` builds the block to GDS, runs the ECO stage, and then every own check and the full `signoff run`. F6
 took 3 hours 5 minutes at eight threads from an empty build folder, 1 hour 35 minutes of it in the detailed-route
 session and 42 minutes in the own checks and the sign-off run, and F7 took 3 hours 9 minutes. The ECO stage took 6
-minutes on F6, where it had nothing to repair. With a repair to route, the stage routes the whole block again (118 minutes at six threads in
-E6). Give it `SIGNOFF_FLAGS="-j 8 --record"` after a change that moves the main figures. `make views`
+minutes on F6, where it had nothing to repair, and its route stage 2.6 minutes for six nets (E9). Give it `SIGNOFF_FLAGS="-j 8 --record"` after a change that moves the main figures. `make views`
 writes the hand-off views into `build/txdsp/views/` and `make check-model` compares the timing models with the flat block. Stage
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`. Own checks:
 `make check-floorplan`, `make check-sdc`, `make check-xprop`, `make check-scan`, `make check-vt`, `make check-clocks`,
 `make check-gray`; the last four take `CHECK_DB=` for another database. `make power-sources` writes the bump feed points
-into `signoff/txdsp.toml`. `python3 model/gen_cases.py` regenerates `tests/cases/`. Build products go to `build/`,
+into `signoff/txdsp.toml`. `make eco1-source` copies the project into `build/txdsp/eco1/project` and applies the ECO 1 patch (`eco/w6_w7.patch`),
+and `make eco1-function` runs signoff's function checks on that copy. `python3 model/gen_cases.py` regenerates `tests/cases/`. Build products go to `build/`,
 which may be a link to a folder elsewhere.
