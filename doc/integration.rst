@@ -433,7 +433,8 @@ These are the open items after sign-off run SO12 on F6 (``runs/r10_closure.rst``
   has +27.3 ps. Flat timing of the top with the block's netlist and SPEF does not carry that pessimism.
 - Hold at FF (+0.6 ps) and setup in ``func`` at SS (+14.1 ps) are met with little to spare (SO12).
 - W6 and W7 of the design review have no fix in this release. The reset rule under Reset sequencing avoids both.
-- The ECO stage routes any repair with a whole new detailed route (E6 in the run records: 0 violations in about two
-  hours), which changes the parasitics of every net. On F6 no mode or corner had a miss, so the final views come from
-  the routed database unchanged.
+- On F6 and F7 no mode or corner of the ECO stage had a miss, so the final views come from the routed database
+  unchanged. In release 1.1 the stage routes any repair with a whole new detailed route (E6 in the run records: 0
+  violations in about two hours), which changes the parasitics of many nets. Since 7f8c567 it routes only the nets
+  that a repair changed and keeps every other wire (E9).
 - Three mutants survive that change no output the specification fixes.

@@ -15,9 +15,11 @@ fresh clone of that commit, ended in SIGNOFF PASS (sign-off run SO15) with every
 applicable in both modes at SS, TT and FF, every own check of `make signoff` passing, and `signoff/pending` empty.
 `signoff run --release` on the same build ended in SIGNOFF PASS (R3). F7 repeats the earlier run F6 (SO12) exactly:
 the same final DEF and netlist byte for byte, and the same `runs/signoff.csv`. The timing-model check of the hand-off
-views (`make check-model`, V4) is the one own check outside `make signoff` that is still open (below). The commits
-after the release commit change only the run records, this README and the documents. The RTL is frozen at f9dea33
-with one change since, the W1 fix in f3b5b9c.
+views (`make check-model`, V4) is the one own check outside `make signoff` that is still open (below). 903e7f6 adds
+the release run's records. 7f8c567 changes the ECO route stage, which passes the routed database on unchanged when no
+round repairs, as the stage before it did on F7. c033db8 adds the ECO 1 patch and its make targets, which no build stage of `txdsp` reads. A
+full `make signoff` was not repeated after the release commit. The RTL is frozen at f9dea33 with one change since,
+the W1 fix in f3b5b9c.
 
 ## Targets and results
 
