@@ -526,6 +526,15 @@ that rest on the fakeram models are estimates.
      - 0
      - 0 markers, route stage 2.6 minutes
      - SIGNOFF PASS, 29 checks pass, ``record`` within tolerance; every own check passes
+   * - P14
+     - f3b5b9c
+     - placement, fresh clone of c033db8, empty HOME, new build folder removed at the end
+     -
+     -
+     -
+     -
+     -
+     - ``bash .ci/run`` passed (15.5 minutes, alone on the machine)
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
 P7 to E1 ran the flow of 302e076 with the fill stage and the test-mode constraints of db4e7e3 (the routed stages

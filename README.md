@@ -143,7 +143,7 @@ then the floorplan and constraint checks and `signoff run --early` side by side 
 links `build/` to a new empty folder under `/var/cache` and removes it when it ends, so every CI run builds every
 stage that it checks. Cold runs took 18 to 19 minutes (P9 at aececc5, P12 at 57d6523, each in a fresh clone with an
 empty HOME), and 22 minutes beside a full run at eight threads (P13 at the release commit, the first with the
-removed build folder).
+removed build folder). In a fresh clone of c033db8 with an empty HOME it passed in 15.5 minutes (P14).
 
 `make signoff` builds the block to GDS, runs the ECO stage, and then every own check and the full `signoff run`. F6
 took 3 hours 5 minutes at eight threads from an empty build folder, 1 hour 35 minutes of it in the detailed-route
