@@ -189,4 +189,3 @@ clean:
 include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
-include flow/eco1.mk

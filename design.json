@@ -42,7 +42,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=lanes", "+test=switch", "+test=saturate", "+test=axi",
                  "+test=core_reset", "+test=cfg_reset", "+test=lane_reset",
-                 "+test=lane_errors", "+test=lane_restart", "+test=lane_skew"]
+                 "+test=lane_errors", "+test=lane_restart", "+test=lane_skew", "+test=lane_stop"]
   },
   "spec": "doc/specification.rst",
   "model": "model/txdsp_model.py",

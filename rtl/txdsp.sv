@@ -101,6 +101,7 @@ module txdsp #(
   logic [159:0] head_data;
   logic [3:0]   head_marker;
   logic [3:0]   head_after_loss;
+  logic [3:0]   backlog_full;
 
   assign lane_rclk = {lane_rclk_3, lane_rclk_2, lane_rclk_1, lane_rclk_0};
   assign lane_valid = {lane_valid_3, lane_valid_2, lane_valid_1, lane_valid_0};
@@ -120,7 +121,8 @@ module txdsp #(
     .head_valid      (head_valid[0]),
     .head_data       (head_data[39:0]),
     .head_marker     (head_marker[0]),
-    .head_after_loss (head_after_loss[0])
+    .head_after_loss (head_after_loss[0]),
+    .backlog_full    (backlog_full[0])
   );
 
   txdsp_lane_rx u_lane_rx_1 (
@@ -137,7 +139,8 @@ module txdsp #(
     .head_valid      (head_valid[1]),
     .head_data       (head_data[79:40]),
     .head_marker     (head_marker[1]),
-    .head_after_loss (head_after_loss[1])
+    .head_after_loss (head_after_loss[1]),
+    .backlog_full    (backlog_full[1])
   );
 
   txdsp_lane_rx u_lane_rx_2 (
@@ -154,7 +157,8 @@ module txdsp #(
     .head_valid      (head_valid[2]),
     .head_data       (head_data[119:80]),
     .head_marker     (head_marker[2]),
-    .head_after_loss (head_after_loss[2])
+    .head_after_loss (head_after_loss[2]),
+    .backlog_full    (backlog_full[2])
   );
 
   txdsp_lane_rx u_lane_rx_3 (
@@ -171,7 +175,8 @@ module txdsp #(
     .head_valid      (head_valid[3]),
     .head_data       (head_data[159:120]),
     .head_marker     (head_marker[3]),
-    .head_after_loss (head_after_loss[3])
+    .head_after_loss (head_after_loss[3]),
+    .backlog_full    (backlog_full[3])
   );
 
   // LANE RESERVOIR
@@ -197,6 +202,7 @@ module txdsp #(
     .head_data       (head_data),
     .head_marker     (head_marker),
     .head_after_loss (head_after_loss),
+    .backlog_full    (backlog_full),
     .pop             (pop),
     .wr_clear        (wr_clear),
     .rd_rst_n        (rd_rst_n),

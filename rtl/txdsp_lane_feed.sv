@@ -13,6 +13,7 @@ module txdsp_lane_feed (
   input  logic [159:0] head_data,
   input  logic [3:0]   head_marker,
   input  logic [3:0]   head_after_loss,
+  input  logic [3:0]   backlog_full,
   output logic [3:0]   pop,
   output logic [3:0]   wr_clear,
   output logic [3:0]   rd_rst_n,
@@ -35,7 +36,7 @@ module txdsp_lane_feed (
   output logic [63:0]  loss_count
 );
 
-  localparam int ROW_SLOTS = 5;
+  localparam int ROW_SLOTS = 6;
   localparam int ROW_NIBBLES = 40;
   localparam int ROWS_PER_MARKER = 17;
   localparam int MARKER_WAIT = 4;
@@ -63,6 +64,21 @@ module txdsp_lane_feed (
 
   always_ff @(posedge clk_core) begin
     restart_wait <= ~rd_rst_n | (restart_wait & ~head_valid);
+  end
+
+  // BACKLOG FLUSH
+  // A lane buffer that the core sees full has waited about eight words without a pop, and words
+  // may have been dropped behind its head. The markers at the heads are then older than their
+  // wait at the head shows, so every marker expires until all four heads have run empty together.
+
+  logic backlog_flush;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n_sync) begin
+      backlog_flush <= 1'b0;
+    end else begin
+      backlog_flush <= |backlog_full || (backlog_flush && |head_valid);
+    end
   end
 
   // HEAD CONDITIONS
@@ -115,7 +131,7 @@ module txdsp_lane_feed (
       end
     end
 
-    assign marker_expired[lane] = marker_held[lane] && |other_limit;
+    assign marker_expired[lane] = marker_held[lane] && (|other_limit || backlog_flush);
   end
 
   assign any_expired = |marker_expired;
@@ -185,7 +201,7 @@ module txdsp_lane_feed (
   logic       consume;
 
   assign long_cycle = (frame_phase != 3'd4);
-  assign start_fill_met = (rows_stored > 3'd3) || (rows_stored == 3'd3 && read_offset == 6'd0);
+  assign start_fill_met = (rows_stored > 3'd4) || (rows_stored == 3'd4 && read_offset == 6'd0);
   assign drain_start = aligned_q && !drain_q && frame_phase == 3'd0 && start_fill_met;
   assign draining = drain_q || drain_start;
   assign short_of_bits = (rows_stored == 3'd0) || (long_cycle && rows_stored == 3'd1 && read_offset > 6'd37);
@@ -212,8 +228,8 @@ module txdsp_lane_feed (
   always_ff @(posedge clk_core) begin
     if (!core_rst_n_sync || flush) begin
       rows_stored <= '0;
-      write_slot <= 5'b00001;
-      read_slot <= 5'b00001;
+      write_slot <= ROW_SLOTS'(1);
+      read_slot <= ROW_SLOTS'(1);
     end else begin
       rows_stored <= rows_stored + {2'd0, take_row} - {2'd0, head_done};
       if (take_row) begin

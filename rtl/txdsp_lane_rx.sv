@@ -19,7 +19,8 @@ module txdsp_lane_rx (
   output logic        head_valid,
   output logic [39:0] head_data,
   output logic        head_marker,
-  output logic        head_after_loss
+  output logic        head_after_loss,
+  output logic        backlog_full      // eight words wait behind the head, as the core sees it
 );
 
   localparam logic [39:0] ALIGN_MARKER = 40'hC3_5A_96_0F_E1;
@@ -145,6 +146,7 @@ module txdsp_lane_rx (
   );
 
   assign available = (rd_gray != wr_gray_sync);
+  assign backlog_full = (wr_gray_sync == (rd_gray ^ 4'b1100));
   assign fetch = available && (!head_full || pop);
   assign rd_bin_next = rd_bin + 4'd1;
 

@@ -2,7 +2,7 @@
 
 module txdsp_tb;
 
-  localparam int MAX_CYCLES = 1 << 17;
+  localparam int MAX_CYCLES = 1 << 19;
   localparam int WATCHDOG_CYCLES = MAX_CYCLES - 1024;
   localparam int AXI_TIMEOUT = 400;                   // clk_cfg cycles
   localparam logic [39:0] ALIGN_MARKER = 40'hC3_5A_96_0F_E1;
@@ -803,37 +803,70 @@ module txdsp_tb;
 
   // STRETCH SUMMARY
 
-  // Output differences per stretch of a run, each stretch from its start to the next one.
-  int    window_from [64];
-  int    window_mark [64];                // the first difference is given from this cycle
-  int    window_tag [64];
+  // Output differences per stretch of a run, each stretch from its start to the next one. A stretch with a label also
+  // counts its wrong rows: the rows of a seen drain that the differing samples were taken from, and one row for each
+  // burst of differences where the bench saw no drain, which is a drain shorter than the probe interval.
+  localparam int WINDOWS = 512;
+
+  int    window_from [WINDOWS];
+  int    window_mark [WINDOWS];           // the first difference is given from this cycle
+  int    window_tag [WINDOWS];
+  string window_label [WINDOWS];
   int    window_count = 0;
   string window_name = "stretch";
 
   function automatic void report_windows(int last);
     string failed = "";
+    int record = 0;
+    int failing = 0;
+    int rows_total = 0;
     for (int w = 0; w < window_count; w++) begin
       int to = w + 1 < window_count ? window_from[w+1] - 1 : last;
       int cycles = 0;
       int bits = 0;
       int first = -1;
+      int rows = 0;
+      int unseen = 0;
+      int last_unseen = -100;
+      int last_record = -1;
+      longint last_row = -1;
       for (int c = window_from[w]; c <= to; c++) begin
         if (dont_care[c]) continue;
         if (seen_valid[c] !== expect_valid[c] || (!expect_valid[c] && seen_sample[c] !== '0)
             || (expect_valid[c] && expect_known[c] && seen_sample[c] !== expect_sample[c])) begin
+          int t = c - 15;
           cycles++;
           if (first < 0) first = c;
           if (expect_valid[c] && expect_known[c]) bits += $countones(seen_sample[c] ^ expect_sample[c]);
+
+          // lane record of the cycle whose bits gave this sample
+          while (record + 1 < lane_count && lane_from[record+1] <= t) record++;
+          if (lane_count > 0 && lane_from[record] <= t && lane_kind[record] == LANE_STREAM && t >= lane_start[record]) begin
+            longint row = drain_position(t, lane_start[record]) / 160;
+            if (record != last_record || row != last_row) rows++;
+            last_record = record;
+            last_row = row;
+          end else begin
+            if (c - last_unseen > 16) unseen++;
+            last_unseen = c;
+          end
         end
       end
-      if (cycles > 0) begin
+      if (cycles > 0 && window_label[w].len() > 0) begin
+        $display("%s %s: wrong rows %0d (%0d where no drain was seen), %0d cycles differ, the first %0d cycles after cycle %0d, %0d sample bits wrong",
+                 window_name, window_label[w], rows + unseen, unseen, cycles, first - window_mark[w], window_mark[w], bits);
+        failing++;
+        rows_total += rows + unseen;
+      end else if (cycles > 0) begin
         $display("%s %0d: %0d cycles differ, the first %0d cycles after cycle %0d (%h, expected %h), %0d sample bits wrong",
                  window_name, window_tag[w], cycles, first - window_mark[w], window_mark[w], seen_sample[first],
                  expect_sample[first], bits);
-        failed = {failed, $sformatf(" %0d", window_tag[w])};
       end
+      if (cycles > 0) failed = {failed, $sformatf(" %0d", window_tag[w])};
     end
     $display("%s with output differences:%s", window_name, failed.len() > 0 ? failed : " none");
+    if (window_label[0].len() > 0)
+      $display("%s cases with output differences: %0d of %0d, wrong rows %0d", window_name, failing, window_count, rows_total);
   endfunction
 
   `include "txdsp_tb_runs.svh"
@@ -871,6 +904,7 @@ module txdsp_tb;
       "lane_errors": run_lane_errors();
       "lane_restart": run_lane_restart();
       "lane_skew": run_lane_skew();
+      "lane_stop": run_lane_stop();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

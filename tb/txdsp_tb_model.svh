@@ -71,7 +71,7 @@
   bit          phase_known [16];
   int          core_count = 0;
 
-  localparam int LANE_RECORDS = 256;
+  localparam int LANE_RECORDS = 2048;
 
   int          lane_from [LANE_RECORDS];
   int          lane_kind [LANE_RECORDS];

@@ -1251,3 +1251,268 @@
     check_counters(0, 0, 0, 0);
     result_latency = 1;
   endtask
+
+  // LANE CLOCK STOPPED WITHOUT A RESET
+
+  // Lengths in words around each edge of the windows of 14 to 17 and 19 to 22 words, and of the same shifted by 18
+  localparam int STOP_WORDS [14] = '{13, 14, 17, 18, 19, 22, 23, 31, 32, 35, 36, 37, 40, 41};
+
+  // Stopped lane, position in the marker period of the first word that it misses, and 1 where the pattern runs during
+  // the stop and the lanes come back at the relock
+  localparam int STOP_CASES [11][3] = '{'{0, 14, 0}, '{0, 13, 0}, '{0, 0, 1}, '{1, 13, 0}, '{1, 17, 1}, '{2, 15, 0},
+                                       '{2, 13, 0}, '{2, 11, 1}, '{3, 16, 0}, '{3, 13, 0}, '{3, 5, 1}};
+
+  // Waiting lane and its position when every other lane stops
+  localparam int WAITING_CASES [4][2] = '{'{0, 17}, '{1, 17}, '{2, 1}, '{3, 13}};
+
+  // Stopped lane, reset lane and two stop positions for a lane reset during the stop
+  localparam int RESET_CASES [4][4] = '{'{2, 0, 5, 12}, '{0, 3, 14, 0}, '{1, 2, 8, 17}, '{3, 1, 10, 3}};
+
+  int stop_lane = -1;                     // +lane, +position and +words pick cases
+  int stop_position = -1;
+  int stop_words = -1;
+  logic [31:0] case_counts [7];           // RELOCK, UNDERRUN, DISCARD and LOSS_0 to LOSS_3 at the end of a case
+
+  function automatic bit stop_selected(int lane, int position, int words);
+    return (stop_lane < 0 || lane == stop_lane) && (stop_position < 0 || position == stop_position)
+           && (stop_words < 0 || words == stop_words);
+  endfunction
+
+  task automatic wait_slot_start(int lane, int position);
+    while (lane_slot(lane) % 18 == position) next_cycle();
+    wait_slot(lane, position);
+  endtask
+
+  // Poll STATUS until aligned or draining reads low. A new lock can raise aligned again within a word, but a new drain
+  // waits for three rows, so that read lies between the first relock (or a lane reset) and any new drain. With
+  // keep_stream the lanes stay modelled until four cycles before the last read that found both bits high, which leaves
+  // a margin for the delay of STATUS.
+  task automatic wait_relock(string label, bit keep_stream);
+    logic [31:0] status;
+    int issued = cycle;
+    int last_high;
+    int limit = cycle + 2000;
+    do begin
+      last_high = issued;
+      issued = cycle;
+      read_reg(REG_STATUS, status);
+    end while (status[2:1] == 2'b11 && cycle < limit);
+    if (status[2:1] == 2'b11) error($sformatf("no relock with %s", label));
+    if (keep_stream) record_lanes(last_high - 4, LANE_UNKNOWN, 0);
+    record_lanes(cycle, LANE_ZERO, 0);
+  endtask
+
+  // Segment starts at most 40 cycles apart until a drain has run for a marker period. A drain that still runs at the
+  // next start is modelled from the position that SEG_BITPOS gives, and a shorter one shows as lane bits where zero is
+  // expected. Drains start at least three rows apart, so no two fall between a pair of starts. A drain that ends is left
+  // unknown from the last start that saw it to the first that saw it ended, because the relock that ended it lies
+  // between them.
+  task automatic follow_drain(string label);
+    logic [31:0] status;
+    logic [31:0] bitpos;
+    int drain = -1;
+    int last_start = cycle;
+    int last_probe = cycle;
+    int limit = cycle + 4000;
+    int start;
+    int phase;
+    int from;
+    while ((drain < 0 || cycle < drain + 280) && cycle < limit) begin
+      next_cycle();
+      start = start_now(0);
+      if (start - last_start > 40) error($sformatf("segment starts %0d cycles apart with %s", start - last_start, label));
+      last_start = start;
+      wait_until(start + 6);
+      read_reg(REG_SEG_STATUS, status);
+      phase = int'(status[3:1]);
+      if (phase != phase_of(start + 2))
+        error($sformatf("segment at %0d: frame phase %0d, expected %0d", start, phase, phase_of(start + 2)));
+
+      if (status[0]) begin
+        read_reg(REG_SEG_BITPOS, bitpos);
+        from = start + 2 - 5 * ((int'(bitpos) - 12 * phase) / 52) - phase;
+        if (int'(bitpos) < 12 * phase || (int'(bitpos) - 12 * phase) % 52 != 0) begin
+          error($sformatf("segment at %0d: SEG_BITPOS %0d does not fit frame phase %0d", start, bitpos, phase));
+        end else if (drain < 0) begin
+          drain = from;
+          record_lanes(drain, LANE_STREAM, drain, aligned_period(drain));
+        end else if (from != drain) begin
+          error($sformatf("segment at %0d: SEG_BITPOS %0d, expected %0d", start, bitpos, drain_position(start + 2, drain)));
+        end
+      end else if (drain >= 0) begin
+        record_lanes(last_probe + 1, LANE_UNKNOWN, 0);
+        record_lanes(start + 2, LANE_ZERO, 0);
+        drain = -1;
+      end
+      last_probe = start + 2;
+    end
+    if (drain < 0) error($sformatf("no drain that lasts after %s", label));
+  endtask
+
+  // Counters of a case, RELOCK exactly. They are then cleared for the next case.
+  task automatic close_case(string label, int relock);
+    for (int i = 0; i < 7; i++)
+      read_reg(i < 3 ? REG_RELOCK + 16'(4 * i) : REG_LOSS + 16'(4 * (i - 3)), case_counts[i]);
+    $display("%s %s: RELOCK %0d UNDERRUN %0d DISCARD %0d LOSS %0d %0d %0d %0d", window_name, label, case_counts[0],
+             case_counts[1], case_counts[2], case_counts[3], case_counts[4], case_counts[5], case_counts[6]);
+    if (case_counts[0] != relock) error($sformatf("RELOCK %0d with %s, expected %0d", case_counts[0], label, relock));
+    write_reg(REG_RELOCK, 0);
+  endtask
+
+  // pattern during the stop, lanes armed to come back
+  task automatic pattern_with_lanes_armed(ref config_t cfg);
+    int start;
+    cfg.source = 1;
+    apply_config(cfg, start);
+    cfg.source = 0;
+    wait_commit_clear();
+    write_config(cfg);
+    commit();
+    wait_ready();
+  endtask
+
+  task automatic open_case(string label);
+    window_from[window_count] = cycle;
+    window_mark[window_count] = cycle;
+    window_tag[window_count] = window_count;
+    window_label[window_count] = label;
+    window_count++;
+  endtask
+
+  // The stopped lane misses words, so the block must relock. Until the first relock the aligned lanes pair the
+  // restarted lane with words that the others sent before the stop, and the alignment rules cannot see this before a
+  // marker or a loss flag reaches a head, so the lane bits are not compared there. From the relock on, every sample
+  // must come from rows of one marker period or from lane bits of zero.
+  //
+  // Every stop here is long enough to fill the buffers of the waiting lanes. Their words with a loss flag then reach
+  // the heads only after the flush at the relock, while the lanes are unaligned, so each stop counts one relock. With
+  // others set, every lane but this one stops, and this lane alone waits.
+  task automatic stop_lane_clock(int lane, int position, int words, bit switch_source, bit others, ref config_t cfg);
+    int start;
+    string label = $sformatf("lane %0d at position %0d for %0d words", lane, position, words);
+    if (others)
+      label = $sformatf("every lane but %0d for %0d words from position %0d of lane %0d", lane, words, position, lane);
+    if (switch_source) begin
+      label = {label, ", pattern during the stop"};
+      pattern_with_lanes_armed(cfg);
+    end
+
+    wait_slot_start(lane, position);
+    open_case(label);
+    for (int other = 0; other < 4; other++) lane_stopped[other] = others ? other != lane : other == lane;
+    record_lanes(cycle, LANE_UNKNOWN, 0);
+    wait_ns(words * lane_period[lane]);
+    for (int other = 0; other < 4; other++) lane_stopped[other] = 0;
+
+    wait_relock(label, 0);
+    window_mark[window_count-1] = cycle;
+    if (switch_source) begin
+      start = start_now(1);
+      check_segment(start, 1);
+    end
+    follow_drain(label);
+    close_case(label, 1);
+  endtask
+
+  // A lane reset while another lane clock is stopped. The reset flushes and unaligns every lane, so from then on every
+  // sample must come from rows of one marker period or from lane bits of zero. Alignment lost to a lane reset counts no
+  // relock, and the loss flags of the waiting lanes reach their heads before the next lock, so the case counts none.
+  task automatic reset_during_stop(int lane, int reset_lane, int position, int words, bit switch_source, ref config_t cfg);
+    int start = -1;
+    realtime stopped;
+    string label = $sformatf("lane %0d at position %0d for %0d words, lane %0d reset", lane, position, words, reset_lane);
+    if (switch_source) begin
+      label = {label, ", pattern during the stop"};
+      pattern_with_lanes_armed(cfg);
+    end
+
+    wait_slot_start(lane, position);
+    open_case(label);
+    lane_stopped[lane] = 1;
+    stopped = $realtime;
+    record_lanes(cycle, LANE_UNKNOWN, 0);
+
+    // reset one word into the stop, for two words
+    wait_ns(lane_period[lane]);
+    lane_rst_n[reset_lane] = 0;
+    record_lanes(cycle + 8, LANE_ZERO, 0);
+    window_mark[window_count-1] = cycle + 8;
+    wait_ns(2.0 * lane_period[reset_lane]);
+    lane_rst_n[reset_lane] = 1;
+    if (switch_source) start = start_now(1);
+
+    // restart on time, and check the load after it
+    #(stopped + words * lane_period[lane] - $realtime);
+    lane_stopped[lane] = 0;
+
+    if (start >= 0) check_segment(start, 1);
+    wait_relock(label, 0);
+    follow_drain(label);
+    close_case(label, 0);
+  endtask
+
+  // Lane 3 trails lane 0 by about three words. After its missed marker it pops five data words before the markers of
+  // the other lanes expire, and lane 0 fills its buffer meanwhile and loses a word. The rows stay those of the model,
+  // but how many words the other lanes lose and discard depends on how stale markers are dropped.
+  task automatic marker_left_out();
+    string label = "marker left out on lane 3";
+    open_case(label);
+    lane_drop_slot[3] = slot_ahead(0);
+    wait_relock(label, 1);
+    window_mark[window_count-1] = cycle;
+    follow_drain(label);
+    close_case(label, 1);
+    if (case_counts[1] != 0) error($sformatf("UNDERRUN %0d with %s, expected 0", case_counts[1], label));
+    if (case_counts[2] == 0 || case_counts[3] == 0 || case_counts[6] == 0)
+      error($sformatf("DISCARD, LOSS_0 and LOSS_3 must be above 0 with %s", label));
+  endtask
+
+  task automatic run_lane_stop();
+    config_t cfg;
+    string stops = "all";
+    int start;
+    void'($value$plusargs("stops=%s", stops));
+    void'($value$plusargs("lane=%d", stop_lane));
+    void'($value$plusargs("position=%d", stop_position));
+    void'($value$plusargs("words=%d", stop_words));
+    period_stamp = 1;
+    window_name = "stop";
+    setup(1, 16);
+    cfg = shadow;
+    cfg.run = 1;
+    cfg.pattern_last = 15;
+    apply_config(cfg, start);
+    wait_cycles(150);
+    write_reg(REG_RELOCK, 0);
+
+    // clock stopped without a reset
+    if (stops == "all" || stops == "clock")
+      foreach (STOP_CASES[k])
+        foreach (STOP_WORDS[i])
+          if (stop_selected(STOP_CASES[k][0], STOP_CASES[k][1], STOP_WORDS[i]))
+            stop_lane_clock(STOP_CASES[k][0], STOP_CASES[k][1], STOP_WORDS[i], STOP_CASES[k][2] == 1, 0, cfg);
+
+    // Every lane but one stopped, so that the flush rests on the backlog_full of the waiting lane alone
+    if (stops == "all" || stops == "others")
+      foreach (WAITING_CASES[k])
+        foreach (STOP_WORDS[i])
+          if (stop_selected(WAITING_CASES[k][0], WAITING_CASES[k][1], STOP_WORDS[i]))
+            stop_lane_clock(WAITING_CASES[k][0], WAITING_CASES[k][1], STOP_WORDS[i], 0, 1, cfg);
+
+    // Lane reset during the stop. From 17 words on, the lengths put the restarted lane's first word at either end of
+    // the span from four words before its marker to the marker, and one word outside each end.
+    if (stops == "all" || stops == "reset")
+      foreach (RESET_CASES[k])
+        for (int p = 0; p < 2; p++)
+          for (int words = 17; words <= 41; words++)
+            if ((RESET_CASES[k][2+p] + words) % 18 inside {13, 14, 0, 1}
+                && stop_selected(RESET_CASES[k][0], RESET_CASES[k][2+p], words))
+              reset_during_stop(RESET_CASES[k][0], RESET_CASES[k][1], RESET_CASES[k][2+p], words, p == 1, cfg);
+
+    if (stops == "all" || stops == "marker") marker_left_out();
+
+    cfg.run = 0;
+    apply_config(cfg, start);
+    wait_cycles(40);
+    result_latency = 1;
+  endtask
