@@ -2,15 +2,16 @@
 
 module txdsp_tb;
 
-  localparam int MAX_CYCLES = 1 << 19;
-  localparam int WATCHDOG_CYCLES = MAX_CYCLES - 1024;
+  localparam int MAX_CYCLES = 1 << 21;
   localparam int AXI_TIMEOUT = 400;                   // clk_cfg cycles
   localparam logic [39:0] ALIGN_MARKER = 40'hC3_5A_96_0F_E1;
   localparam logic [31:0] ID_VALUE = 32'h5444_5350;
   localparam real NOMINAL_CORE_NS = 0.941176;
   localparam real NOMINAL_LANE_NS = 13.676;
+  localparam real LOCKED_RATIO = 1062.5 / 73.125;     // lane period in core cycles of lanes locked to clk_core
   localparam int FIRST_SLOT = 43;                      // 11 words ahead of a marker
   localparam int START_DISCARDS = 4 * 11;
+  localparam int PERIODS = MAX_CYCLES / 252 + 1;       // marker periods of 18 words
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -153,6 +154,9 @@ module txdsp_tb;
   real lane_offset [4] = '{6.0, 1.3, 10.2, 5.2};
   real lane_ppm [4] = '{0.0, -60.0, 60.0, 30.0};
   real skew_words = 4.5;                  // lane 3 behind lane 0 in test=lane_skew
+  real lane_wander [4] = '{0.0, 0.0, 0.0, 0.0};     // words late against the mean phase
+  real wander_target [4] = '{0.0, 0.0, 0.0, 0.0};
+  real wander_ppm = 100.0;                // largest phase step per lane cycle, in millionths of a word
 
   initial begin
     string name;
@@ -178,6 +182,9 @@ module txdsp_tb;
   bit  lane_stopped [4] = '{0, 0, 0, 0};
   int  lane_halt_slot [4] = '{32'h7fff_ffff, 32'h7fff_ffff, 32'h7fff_ffff, 32'h7fff_ffff};   // no edge from this slot on
   int  lane_sent [4] = '{0, 0, 0, 0};               // edges with lane_valid high
+  realtime lane_rise [4] = '{0.0, 0.0, 0.0, 0.0};   // last rising edge
+  int  lane_rise_slot [4] = '{0, 0, 0, 0};          // slot sent at that edge
+  realtime row3_edge [4][PERIODS];                  // edge that sent row 3 of a marker period, -1 if not sent
   int  lane_drop_slot [4] = '{-1, -1, -1, -1};      // slot sent without lane_valid
   int  lane_swap_slot [4] = '{-1, -1, -1, -1};      // slot sent with lane_swap_word in its place
   logic [39:0] lane_swap_word [4];
@@ -191,24 +198,44 @@ module txdsp_tb;
     return lane_edges[lane] - lane_skew[lane];
   endfunction
 
+  // Phase step of a lane in its next cycle, toward its wander target
+  function automatic real wander_step(int lane);
+    real most = wander_ppm * 1.0e-6;
+    real step = wander_target[lane] - lane_wander[lane];
+    step = step > most ? most : (step < -most ? -most : step);
+    lane_wander[lane] += step;
+    return step;
+  endfunction
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    real stretch;
+    bit  rising;
+
     initial begin
+      for (int period = 0; period < PERIODS; period++) row3_edge[lane][period] = -1.0;
       lane_rclk[lane] = 0;
       lane_valid[lane] = 0;
       lane_data[lane] = ALIGN_MARKER;
       wait (clocks_ready);
       #(lane_offset[lane]);
       forever begin
+        stretch = 1.0 + wander_step(lane);
+
         // idle data is the marker, so that a word taken without lane_valid shows up
         lane_valid[lane] = lane_slot(lane) >= lane_up_slot[lane] && lane_slot(lane) != lane_drop_slot[lane];
         lane_data[lane] = !lane_valid[lane] ? ALIGN_MARKER
                         : lane_slot(lane) == lane_swap_slot[lane] ? lane_swap_word[lane] : lane_word(lane, lane_slot(lane));
-        #(lane_period[lane] / 2.0);
-        if (!lane_stopped[lane] && lane_slot(lane) < lane_halt_slot[lane]) begin
+        #(stretch * lane_period[lane] / 2.0);
+        rising = !lane_stopped[lane] && lane_slot(lane) < lane_halt_slot[lane];
+        if (rising) begin
           lane_rclk[lane] = 1;
+          lane_rise[lane] = $realtime;
+          lane_rise_slot[lane] = lane_slot(lane);
           if (lane_valid[lane]) lane_sent[lane]++;
         end
-        #(lane_period[lane] / 2.0);
+        if (lane_slot(lane) >= 0 && lane_slot(lane) % 18 == 4 && lane_slot(lane) / 18 < PERIODS)
+          row3_edge[lane][lane_slot(lane) / 18] = rising && lane_valid[lane] ? $realtime : -1.0;
+        #(stretch * lane_period[lane] / 2.0);
         lane_rclk[lane] = 0;
         lane_edges[lane]++;
       end
@@ -233,7 +260,7 @@ module txdsp_tb;
     return slot;
   endfunction
 
-  // Slot of the latest lane in every cycle. A drain starts a few words after the latest lane has sent row 2 of the
+  // Slot of the latest lane in every cycle. A drain starts shortly after the latest lane has sent row 3 of the
   // marker period at which the lanes aligned, so this gives that period.
   int slot_trail [MAX_CYCLES];
 
@@ -242,6 +269,39 @@ module txdsp_tb;
   function automatic int aligned_period(int drain_start);
     int slot = drain_start >= 0 && drain_start < MAX_CYCLES ? slot_trail[drain_start] : 0;
     return slot < 0 ? 0 : (slot + 5) / 18;
+  endfunction
+
+  // DRAIN START
+
+  // The fourth row of the aligning period is in the reservoir from the fourth clk_core edge after the latest lane sends
+  // row 3 (two synchronizer flops, the head register and the row slot), and the drain starts at the first phase-0 cycle
+  // from there. A lane edge within 0.01 cycles of a core edge may be sampled by either, so that case allows both.
+  int drains_seen = 0;
+  int drains_timed = 0;
+
+  function automatic void check_drain_start(int drain, string where);
+    int period = aligned_period(drain);
+    realtime sent = -1.0;
+    real after;
+    int first;
+    int last;
+    drains_seen++;
+    if (period >= PERIODS) return;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (row3_edge[lane][period] < 0.0) return;
+      if (row3_edge[lane][period] > sent) sent = row3_edge[lane][period];
+    end
+    after = sent / core_period - 0.5;
+    first = int'($ceil(after - 0.01)) + 4;
+    last = int'($floor(after + 0.01)) + 5;
+    for (int i = 0; i < 4 && phase_of(first) != 0; i++) first++;
+    for (int i = 0; i < 4 && phase_of(last) != 0; i++) last++;
+    if (phase_of(first) != 0 || phase_of(last) != 0) return;
+    drains_timed++;
+    if (drain < first || drain > last)
+      error($sformatf("%s: drain starts in cycle %0d, %0.2f cycles after the latest lane sends row 3 of marker period %0d, expected in cycle %0d%s",
+                      where, drain, drain + 0.5 - sent / core_period, period, first,
+                      last == first ? "" : $sformatf(" or %0d", last)));
   endfunction
 
   // OUTPUT RECORD AND MONITORS
@@ -525,6 +585,7 @@ module txdsp_tb;
             end else begin
               // A new drain, or a restart that the model then follows, from the phase-0 cycle that gives this position.
               lane = bus_start + 2 - 5 * ((int'(bitpos) - 12 * phase) / 52) - phase;
+              check_drain_start(lane, $sformatf("segment at %0d", bus_start));
               record_lanes(lane, LANE_STREAM, lane, aligned_period(lane));
             end
           end
@@ -878,6 +939,7 @@ module txdsp_tb;
     if (window_count > 0) report_windows(result_last);
     if (case_lines > 0) check_case_vectors();
     if (result_figures) print_figures(figure_from, figure_to);
+    if (drains_seen > 0) $display("drain starts timed from row 3: %0d of %0d", drains_timed, drains_seen);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;
@@ -910,9 +972,12 @@ module txdsp_tb;
     finish_run();
   end
 
+  // The wander cases of test=lane_skew raise the limit.
+  int watchdog_cycles = (1 << 19) - 1024;
+
   initial begin
     wait (clocks_ready);
-    #(WATCHDOG_CYCLES * core_period);
+    while (cycle < watchdog_cycles) #(1024 * core_period);
     fatal("watchdog expired");
   end
 

@@ -1245,11 +1245,135 @@
       apply_config(cfg, start);
     end
     wait_cycles(150);
+
+    // phase wander with lanes locked to clk_core
+    void'($value$plusargs("wander=%d", wander_pick));
+    window_name = "wander";
+    for (int k = 0; k < WANDER_CASES; k++)
+      if (wander_pick < 0 || wander_pick == k) wander_case(k);
+
     cfg.run = 0;
     apply_config(cfg, start);
     wait_cycles(40);
     check_counters(0, 0, 0, 0);
     result_latency = 1;
+  endtask
+
+  // PHASE WANDER
+
+  // Each case places the lanes while they are held in reset, and then moves them at 100 ppm from one word early to one
+  // word late against their mean phase once the drain has started. A case gives where the edge at which the latest
+  // lane sends row 3 of the aligning marker period falls, in cycles after the clk_core edge that ends a phase-0 cycle,
+  // and the lead of each lane on the latest lane in words.
+  localparam int WANDER_CASES = 4;
+  localparam int WANDER_CYCLES = 300000;  // one case at most
+
+  // From 4.35 to 0.5 cycles a reservoir that starts draining at three rows underruns near the end of the drift. From 0
+  // to 1 cycle the drain from four rows starts without waiting for frame phase 0, which gives the lowest fill.
+  real wander_frame [WANDER_CASES] = '{4.4, 0.15, 0.45, 0.95};
+  real wander_lead [WANDER_CASES][4] = '{'{0.0, 0.0, 0.0, 0.0}, '{0.5, 0.0, 0.25, 0.1}, '{0.0, 0.3, 0.5, 0.15},
+                                         '{0.2, 0.1, 0.45, 0.0}};
+  int wander_pick = -1;                   // +wander picks one case
+  logic [31:0] wander_counts [7];
+
+  function automatic bit lanes_settled();
+    for (int lane = 0; lane < 4; lane++)
+      if (wander_target[lane] - lane_wander[lane] > 1.0e-9 || lane_wander[lane] - wander_target[lane] > 1.0e-9) return 0;
+    return 1;
+  endfunction
+
+  // time of the edge at which a lane sends a slot, from its last edge and with no wander in between
+  function automatic real slot_edge(int lane, int slot);
+    return lane_rise[lane] + (slot - lane_rise_slot[lane]) * lane_period[lane];
+  endfunction
+
+  // cycles from the clk_core edge that ends the latest phase-0 cycle before a time
+  function automatic real frame_position(real at);
+    real edges = at / core_period - 0.5;
+    int c = int'($floor(edges));
+    while (phase_of(c) != 0) c--;
+    return edges - c;
+  endfunction
+
+  // Whole words move the slots that a lane sends and the rest moves its clock. Both jump, so this is done only while
+  // every lane is in reset.
+  task automatic place_lanes(int period, real frame, real lead [4]);
+    int row_slot = 18 * period + 4;
+    real row_time = slot_edge(0, row_slot);
+    int c = int'($ceil(row_time / core_period - 0.5 - frame));
+    while (phase_of(c) != 0) c++;
+    row_time = (c + 0.5 + frame) * core_period;
+    for (int lane = 0; lane < 4; lane++) begin
+      real shift = (row_time - lead[lane] * lane_period[lane] - slot_edge(lane, row_slot)) / lane_period[lane];
+      int whole = int'($floor(shift));
+      lane_skew[lane] += whole;
+      lane_wander[lane] = -1.0 - (shift - whole);
+      wander_target[lane] = -1.0;
+    end
+    wander_ppm = 1.0e5;
+    while (!lanes_settled()) next_cycle();
+    wander_ppm = 100.0;
+  endtask
+
+  task automatic wander_case(int index);
+    int period;
+    int drain;
+    int drift;
+    int timed;
+    real row_time = 0.0;
+    string label = $sformatf("case %0d, row 3 at %0.2f cycles into the frame, leads %0.2f %0.2f %0.2f %0.2f", index,
+                             wander_frame[index], wander_lead[index][0], wander_lead[index][1], wander_lead[index][2],
+                             wander_lead[index][3]);
+    if (cycle + WANDER_CYCLES > MAX_CYCLES) fatal($sformatf("no room for wander %s", label));
+    watchdog_cycles = MAX_CYCLES - 1024;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_period[lane] = core_period * LOCKED_RATIO;
+      lane_drop_slot[lane] = -1;
+    end
+    wait_ns(2.0 * lane_period[0]);
+
+    // lanes placed one word early in reset, released eight words before the marker that they must align at
+    next_cycle();
+    for (int lane = 0; lane < 4; lane++) lane_rst_n[lane] = 0;
+    record_lanes(cycle, LANE_UNKNOWN, 0);
+    record_lanes(cycle + 8, LANE_ZERO, 0);
+    wait_cycles(24);
+    open_case(label);
+    period = latest_slot() / 18 + 3;
+    place_lanes(period, wander_frame[index], wander_lead[index]);
+    while (latest_slot() < 18 * period - 8) next_cycle();
+    for (int lane = 0; lane < 4; lane++) lane_rst_n[lane] = 1;
+    wait_aligned();
+    timed = drains_timed;
+    probe_segment();
+    drain = lane_kind[lane_count-1] == LANE_STREAM ? lane_start[lane_count-1] : -1;
+    if (drain < 0) fatal($sformatf("no drain seen in wander %s", label));
+    if (drains_timed == timed) error($sformatf("wander %s: drain start at %0d not timed from row 3", label, drain));
+    if (lane_base[lane_count-1] != period)
+      error($sformatf("wander %s: aligned at marker period %0d, expected %0d", label, lane_base[lane_count-1], period));
+    for (int lane = 0; lane < 4; lane++)
+      if (slot_edge(lane, 18 * period + 4) > row_time) row_time = slot_edge(lane, 18 * period + 4);
+    $display("wander %s: latest lane sends row 3 %0.2f cycles after a phase-0 cycle, the drain starts %0.2f cycles after that",
+             label, frame_position(row_time), drain + 0.5 - row_time / core_period);
+    clear_counters();
+
+    // one word early to one word late
+    window_mark[window_count-1] = cycle;
+    drift = cycle;
+    for (int lane = 0; lane < 4; lane++) wander_target[lane] = 1.0;
+    while (!lanes_settled()) wait_cycles(1000);
+    drift = cycle - drift;
+
+    // 13 marker periods, after which the lane edges fall in the same places against clk_core again
+    wait_cycles(3500);
+    probe_segment();
+    for (int i = 0; i < 7; i++)
+      read_reg(i < 3 ? REG_RELOCK + 16'(4 * i) : REG_LOSS + 16'(4 * (i - 3)), wander_counts[i]);
+    $display("wander %s: drift of %0d cycles, RELOCK %0d UNDERRUN %0d DISCARD %0d LOSS %0d %0d %0d %0d", label, drift,
+             wander_counts[0], wander_counts[1], wander_counts[2], wander_counts[3], wander_counts[4], wander_counts[5],
+             wander_counts[6]);
+    foreach (wander_counts[i])
+      if (wander_counts[i] != 0) error($sformatf("wander %s: counters not zero after the drift", label));
   endtask
 
   // LANE CLOCK STOPPED WITHOUT A RESET
@@ -1284,7 +1408,7 @@
   endtask
 
   // Poll STATUS until aligned or draining reads low. A new lock can raise aligned again within a word, but a new drain
-  // waits for three rows, so that read lies between the first relock (or a lane reset) and any new drain. With
+  // waits for four rows, so that read lies between the first relock (or a lane reset) and any new drain. With
   // keep_stream the lanes stay modelled until four cycles before the last read that found both bits high, which leaves
   // a margin for the delay of STATUS.
   task automatic wait_relock(string label, bit keep_stream);
@@ -1304,7 +1428,7 @@
 
   // Segment starts at most 40 cycles apart until a drain has run for a marker period. A drain that still runs at the
   // next start is modelled from the position that SEG_BITPOS gives, and a shorter one shows as lane bits where zero is
-  // expected. Drains start at least three rows apart, so no two fall between a pair of starts. A drain that ends is left
+  // expected. Drains start at least four rows apart, so no two fall between a pair of starts. A drain that ends is left
   // unknown from the last start that saw it to the first that saw it ended, because the relock that ended it lies
   // between them.
   task automatic follow_drain(string label);
@@ -1335,6 +1459,7 @@
           error($sformatf("segment at %0d: SEG_BITPOS %0d does not fit frame phase %0d", start, bitpos, phase));
         end else if (drain < 0) begin
           drain = from;
+          check_drain_start(drain, label);
           record_lanes(drain, LANE_STREAM, drain, aligned_period(drain));
         end else if (from != drain) begin
           error($sformatf("segment at %0d: SEG_BITPOS %0d, expected %0d", start, bitpos, drain_position(start + 2, drain)));
