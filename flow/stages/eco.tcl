@@ -91,8 +91,10 @@ proc net_signatures {} {
 remove_fillers
 set before [net_signatures]
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
 source flow/txdsp/eco_$mode.tcl
@@ -110,6 +112,16 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# A new, resized or moved cell can sit under wires of nets that it does not touch. The route
+# stage reroutes those nets, and finds the cells by this property.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+      || [dict get $places $name] ne [$inst getLocation]} {
+    odb::dbBoolProperty_create $inst eco_changed 1
+  }
 }
 
 # TOUCHED NETS

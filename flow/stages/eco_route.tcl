@@ -113,11 +113,9 @@ proc wire_ops {wire} {
 # every routed net becomes a special net with its wires as special wires, which the router keeps
 # as fixed shapes, and only the nets without wires are routed. The session reads the block from
 # DEF, because read from the .odb the router stops on the held nets' stored guides (DRT-0218).
-write_def $scratch_dir/source.def
 set drc_report $report_dir/5_5_eco_drc.rpt
 set wires_file $scratch_dir/wires.tcl
-set scratch_script [string map [list @DEF@ $scratch_dir/source.def @DRC@ $drc_report \
-  @WIRES@ $wires_file @NETS@ [list $unrouted] @WIRE_OPS@ [list proc wire_ops {wire} [info body wire_ops]]] {
+set scratch_template {
   source flow/txdsp/setup.tcl
   source flow/lib/kit.tcl
   read_kit_lefs
@@ -140,6 +138,25 @@ set scratch_script [string map [list @DEF@ $scratch_dir/source.def @DRC@ $drc_re
       lassign [list $x2 $ext2 $x1 $ext1] x1 ext1 x2 ext2
     }
     return [list [expr {$x1 - $ext1}] [expr {$y1 - $half}] [expr {$x2 + $ext2}] [expr {$y1 + $half}]]
+  }
+
+  # CHANGED CELLS
+  # A held net with a shape on M1 or M2, or a via to them, over a new, resized or moved cell
+  # would short to the cell's pins or obstructions, so it is released and routed again.
+  set changed_boxes @CELLS@
+  set released {}
+
+  proc over_changed {net layer x1 y1 x2 y2} {
+    if {[lsearch {M1 M2} $layer] < 0} {
+      return
+    }
+    foreach box $::changed_boxes {
+      lassign $box cx1 cy1 cx2 cy2
+      if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+        dict set ::released [$net getName] 1
+        return
+      }
+    }
   }
 
   # HELD NETS
@@ -167,6 +184,7 @@ set scratch_script [string map [list @DEF@ $scratch_dir/source.def @DRC@ $drc_re
           if {$points > 0} {
             set box [segment_box $last_x $last_y $last_ext $x $y $ext [expr {$width / 2}]]
             odb::dbSBox_create $swire $layer {*}$box COREWIRE
+            over_changed $net [$layer getName] {*}$box
           }
           lassign [list $x $y $ext] last_x last_y last_ext
           incr points
@@ -174,7 +192,8 @@ set scratch_script [string map [list @DEF@ $scratch_dir/source.def @DRC@ $drc_re
         techvia - via {
           lassign $op kind name exit
           set via [expr {$kind eq "via" ? [[$net getBlock] findVia $name] : [$tech findVia $name]}]
-          odb::dbSBox_create $swire $via $last_x $last_y COREWIRE
+          set cut [odb::dbSBox_create $swire $via $last_x $last_y COREWIRE]
+          over_changed $net [[$via getBottomLayer] getName] [$cut xMin] [$cut yMin] [$cut xMax] [$cut yMax]
           set layer [expr {$exit eq "top" ? [$via getTopLayer] : [$via getBottomLayer]}]
           set width [$layer getWidth]
           set last_ext [expr {$width / 2}]
@@ -187,6 +206,7 @@ set scratch_script [string map [list @DEF@ $scratch_dir/source.def @DRC@ $drc_re
             incr ::grown
           }
           odb::dbSBox_create $swire $layer {*}$box COREWIRE
+          over_changed $net [$layer getName] {*}$box
         }
       }
     }
@@ -204,26 +224,87 @@ set scratch_script [string map [list @DEF@ $scratch_dir/source.def @DRC@ $drc_re
   }
   puts [format "eco route: %d nets held as special wires, %d patches grown" $held $grown]
 
+  foreach name [dict keys $released] {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+  }
+  puts [format "eco route: %d held nets over changed cells released: %s" [dict size $released] [dict keys $released]]
+
   # ROUTE
   set_routing_layers -signal $signal_layers -clock $clock_layers
   global_route -verbose
   detailed_route -output_drc @DRC@ -verbose 1
 
   set out [open @WIRES@ w]
-  foreach name @NETS@ {
+  foreach name [concat @NETS@ [dict keys $released]] {
     set wire [[$block findNet $name] getWire]
     puts $out [list $name [expr {$wire eq "NULL" ? {} : [wire_ops $wire]}]]
   }
   close $out
-}]
-set script_file $scratch_dir/route.tcl
-set handle [open $script_file w]
-puts $handle $scratch_script
-close $handle
-file delete -force $drc_report $wires_file
+}
+
+proc marker_nets {report_file} {
+  set names {}
+  set report [open $report_file]
+  foreach line [split [read $report] "\n"] {
+    if {![string match "*srcs:*" $line]} {
+      continue
+    }
+    foreach source [lrange [string trim $line] 1 end] {
+      if {[string match "net:*" $source]} {
+        set net [$::block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [lsearch $names [$net getName]] < 0} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  close $report
+  return $names
+}
+
+# ATTEMPTS
+# A new cell's pin can sit under a held wire, which the router cannot move, and the marker then
+# stays to the end (a hold buffer under a clock leaf in F8). The held nets named in the markers
+# lose their wires in this session and are routed with the others in the next attempt.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  if {[odb::dbBoolProperty_find $inst eco_changed] ne "NULL"} {
+    set box [$inst getBBox]
+    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+puts [format "eco route: %d new, resized or moved cells" [llength $changed_boxes]]
+
+set released {}
 set route_start [clock seconds]
-exec openroad -no_init -no_splash -threads [thread_count] -exit -log $scratch_dir/route.log \
-  $script_file >@ stdout 2>@ stderr
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  write_def $scratch_dir/source.def
+  set scratch_script [string map [list @DEF@ $scratch_dir/source.def @DRC@ $drc_report \
+    @WIRES@ $wires_file @NETS@ [list $unrouted] @CELLS@ [list $changed_boxes] @WIRE_OPS@ [list proc wire_ops {wire} [info body wire_ops]]] \
+    $scratch_template]
+  set script_file $scratch_dir/route.tcl
+  set handle [open $script_file w]
+  puts $handle $scratch_script
+  close $handle
+  file delete -force $drc_report $wires_file
+  exec openroad -no_init -no_splash -threads [thread_count] -exit -log $scratch_dir/route_$attempt.log \
+    $script_file >@ stdout 2>@ stderr
+
+  set release [marker_nets $drc_report]
+  puts [format "eco route: attempt %d, held nets in markers: %s" $attempt $release]
+  if {[llength $release] == 0 || $attempt == 3} {
+    break
+  }
+  foreach name $release {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  lappend released {*}$release
+  set unrouted [open_nets]
+}
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 
 # SPLICE
@@ -233,6 +314,10 @@ set routed [read $handle]
 close $handle
 foreach {name ops} $routed {
   set net [$block findNet $name]
+  if {[lsearch -exact $unrouted $name] < 0 && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend released $name
+  }
   if {[llength $ops] == 0 || [$net getWire] ne "NULL"} {
     continue
   }
@@ -291,8 +376,8 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 set left [open_nets]
-puts [format "eco route: %.1f min in the scratch session, %d markers, %d nets without wires" \
-  $route_minutes $markers [llength $left]]
+puts [format "eco route: %.1f min in %d scratch sessions, %d markers, %d nets without wires, held nets rerouted: %s" \
+  $route_minutes [expr {min($attempt, 3)}] $markers [llength $left] $released]
 if {$markers > 0 || [llength $left] > 0} {
   error "eco route: failed its route checks (without wires: [lrange $left 0 9])"
 }

@@ -1,7 +1,9 @@
 # LAST VIOLATIONS
 # scan_en is released for hold as in the earlier stages, so that the chains are repaired too.
+# The round times the nets it touches with estimated parasitics, and on F8 their routed delay
+# left an endpoint 8.9 ps worse than the estimate, so setup is repaired to a wider margin.
 if {$corner eq "slow"} {
-  repair_timing -setup -setup_margin 2.0
+  repair_timing -setup -setup_margin 12.0
 }
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
