@@ -171,8 +171,10 @@ Findings
        With the lanes one word late the fill then falls to 320 - 177.8 - 151.1 = -8.9 bits and underruns, and with
        them one word early rows wait about 12 cycles for room.
      - high
-     - 800 bits (five rows) and START_FILL = 480 (three rows), derived in the specification.
-     - ``test=lanes``. No run covers the wander case, which rests on the derivation.
+     - 960 bits (six rows) and START_FILL = 640 (four rows), derived in the specification. The first fix, 800 bits
+       and 480, counted one word of movement after the drain start where there can be two (W8, A4).
+     - ``test=lanes``, and ``test=lane_skew`` for a common move from one word early to one word late after the drain
+       starts. No run covers the end lanes wandering apart or a move from late to early.
    * - S2
      - The plan counts at most five words in the earliest lane and three words of staleness. With one word of
        independent wander per lane the earliest lane leads by five words and holds six, and that count reaches the
@@ -214,6 +216,11 @@ Changes to the architecture
      - Lane reservoir of 800 bits with START_FILL = 480.
      - About 512 bits did not hold the 302-bit swing, one word of wander either way and the drain start offset (S1).
      - ``test=lanes``
+   * - A4
+     - Lane reservoir of six rows (960 bits) with START_FILL = 640, from release 1.2.
+     - A drain can start with the lanes at one end of their wander and run until they reach the other, so the fill
+       moves by two words after the drain starts (W8). The review of this change gave M1 to M4.
+     - ``test=lane_skew`` wander cases
    * - A3
      - An armed COMMIT is ready only after the core has seen it armed for 24 cycles.
      - The pipeline gate opens when a COMMIT with run = 1 is armed. The 24 cycles refresh the filter histories before
@@ -372,19 +379,28 @@ Weaknesses found later
        to eight wrong rows after the first relock, because the markers kept at the lock error are matched against the
        restarted lane's next marker. The lane-level simulation showed it in 432 of 2,952 cases, before and after the
        W1 fix.
-     - Open in release 1.1. The cause is that a marker ages only by pops of other lanes after it reaches its head,
-       and while one lane is stopped no lane pops, so the waiting lanes' markers look fresh. The fix for ECO 1 lets
-       every marker expire from the cycle after a lane buffer is seen full until no lane has a head word
-       (``backlog_flush``, one flop). A new lane-level simulation gave 432 of 2,952 failing cases on the released RTL
-       and none with the fix. The fix is a patch on the RTL, not yet an ECO on the routed block.
-     - ``test=lane_stop`` in the ECO 1 patch, which fails on the released RTL (``runs/r12_eco1.rst``).
+     - Fixed in release 1.2. A marker aged only by pops of other lanes after it reached its head, and while one lane
+       is stopped no lane pops, so the waiting lanes' markers looked fresh. Every marker now expires from the cycle
+       after a lane buffer is seen full until no lane has a head word (``backlog_flush``, one flop). The lane-level
+       simulation gave 432 of 2,952 failing cases on release 1.1's RTL and none with the fix.
+     - ``test=lane_stop``, which fails on release 1.1's RTL in 106 of 256 cases and passes since
+       (``runs/r12_eco1.rst``, ``runs/r13_release12.rst``).
    * - W7
      - A reset of one lane while another lane's clock is stopped without its own reset fails in 103 of 738 cases of the
        lane-level simulation, unchanged by the W1 fix.
-     - Open in release 1.1. Same cause as W6, since the drain after the reset ends at the reset lane's first word
-       while the stopped lane was never reset. The W6 fix covers it: 95 of 738 cases failed in the new lane-level
-       simulation on the released RTL (the setting of the earlier 103 was not recorded) and none with the fix.
-     - ``test=lane_stop`` in the ECO 1 patch, which fails on the released RTL (``runs/r12_eco1.rst``).
+     - Fixed in release 1.2 by the W6 fix. The cause is the same, since the drain after the reset ends at the reset
+       lane's first word while the stopped lane was never reset. In the lane-level simulation 95 of 738 cases failed
+       on release 1.1's RTL (the setting of the earlier 103 was not recorded) and none with the fix.
+     - ``test=lane_stop`` (``runs/r12_eco1.rst``, ``runs/r13_release12.rst``)
+
+   * - W8
+     - Lane clocks locked to ``clk_core``, the lanes one word early when the drain starts, then all four drifting at
+       100 ppm to one word late. Just before row 0 of a marker period the reservoir held 8 bits where the cycle
+       needed 12, UNDERRUN counted 1 and a symbol made from zero bits left the merge port with ``merge_valid`` high.
+     - Fixed in release 1.2. The reservoir counted one word of movement after the drain start, but a drain can start
+       at one end of the wander and run to the other. It now starts at four rows and holds six (A4).
+     - ``test=lane_skew``, four wander cases. On release 1.1's reservoir three of them count UNDERRUN 1 and give
+       1,918 wrong rows, and all four pass since (``runs/r13_release12.rst``).
 
 
 Review of the ECO 1 fix
@@ -442,3 +458,53 @@ planned bench run.
      - The margin rests on the sweeps, in which no such case gave a wrong row (0 of 20,000 at spreads of 4.0 to 4.93
        words).
      - lane-level simulation only
+
+
+Review of the reservoir change
+------------------------------
+
+The reservoir change (A4) was reviewed before layout from the requirements and the changed lane sections of the
+specification alone. The review worked the cases through a cycle model of its own: a drain starting with the latest
+lane at either end of its wander and a common or independent move to the other end at 100 to 2,000 ppm, a sine wander
+of one word either way over 600 lane cycles (210 runs), each frame-phase wait, and alignment at leads of 4.9 to 5.0
+words. It found no underrun, lost word or wrong row with START_FILL = 640 and six slots, and reported four faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ref
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Mean lane phases 0, 1, 2 and 3 words apart with the earliest lane one word early and the latest one word late,
+       a lead of 5.0 words within the budget. The lanes never align while the wander stays there, and at 4.95 words
+       the first marker is missed at some lane phases.
+     - high
+     - Open. A marker expires after four pops of another lane, so alignment needs a lead under five words. Expiry
+       after more than five pops aligned every lead up to 5.95 words in the review's model and left 0.6 words of
+       buffer margin while a marker waits. The change is not in release 1.2, and the specification states the limit.
+     - ``test=lane_skew`` aligns at 4.5 words. No run covers 5.0 words.
+   * - M2
+     - The lanes start one word late, the drain waits four cycles for frame phase 0, and the lanes then move one word
+       early. The plan's 1,099.4-bit peak and 13.4-cycle row wait were reached as 1,108 bits and 15 cycles, because
+       rows arrive on whole cycles through the synchronizer.
+     - medium
+     - The specification adds two cycles of row timing: a peak of 1,120 bits, a row wait of up to 15.4 cycles from a
+       move of 0.94 words, and lead plus wait under 4.06 words, which still holds five words in the earliest lane.
+     - derivation only. No run moves the lanes from late to early.
+   * - M3
+     - The common move from early to late, starting at frame phase 0, reached 140 bits after a cycle's read against
+       the plan's 151.1.
+     - low
+     - The specification gives both figures. The margin over 12 bits is unchanged in substance.
+     - ``test=lane_skew`` wander cases
+   * - M4
+     - The rates are equal only if the lane clock is exactly 73.125 MHz and locked to the reference of ``clk_core``. At
+       a literal 73.12 MHz they differ by 68 ppm and the margin is gone in about 15,000 words.
+     - low
+     - The specification states that the lane clocks and ``clk_core`` come from one board reference and the rates are
+       exactly equal.
+     - document text

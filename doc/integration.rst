@@ -277,7 +277,8 @@ ports and Where requests meet).
    * - ``cfg_rst_n``
      - ``clk_cfg``
      - two ``clk_cfg`` edges
-     - the AXI port answers again from the third ``clk_cfg`` edge after the port rises, once no load is in flight.
+     - once no load is in flight, the AXI outputs are live again from the third ``clk_cfg`` edge after the port
+       rises, and the slave first samples valid at the fourth.
    * - ``lane_rst_n_N``
      - ``lane_rclk_N``
      - two ``lane_rclk_N`` edges
@@ -292,10 +293,10 @@ We expect the chip to bring the block up as follows:
 - Release each lane reset only when its lane clock runs and the PCS has link, with ``lane_valid_N`` high in every lane
   cycle. Since the W1 fix a lane clock that stays stopped past the release no longer makes the lanes lock a marker
   period apart.
-- Assert a lane's reset whenever its clock stops or its link drops, and hold it until the clock runs again. In this
-  release a lane clock that stops without its reset can give wrong rows after the relock (W6), and so can a lane reset
-  while another lane's clock is stopped without its own reset (W7). With every stop covered by its lane's reset
-  neither case arises.
+- Assert a lane's reset when its link drops, and hold it until the clock runs and the link is up again. From release
+  1.2 a lane clock that stops without its reset only makes the lanes relock once it runs again. Release 1.1 and
+  earlier can give wrong rows after such a stop (W6) or after a lane reset while another lane's clock is stopped
+  without its own reset (W7), so there every stop must be covered by its lane's reset.
 - Software then loads the distribution table, the pattern and the predistorter tables, which have no reset content,
   while the engine is stopped, then the shadow set, and arms COMMIT with run = 1. The first segment start that finds
   the COMMIT ready loads it.

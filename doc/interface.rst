@@ -151,7 +151,7 @@ assertion, all lanes lose alignment and the reservoir is flushed. At the end of 
 read side and asserts its write-side clear, which clears the write side asynchronously, two to three ``clk_core``
 cycles after the port fell. A word that arrives before the clear is stored and then discarded by it. On release the
 clear falls one ``clk_core`` cycle after the core sees the port high, and the write side leaves reset at the second
-``lane_rclk_N`` edge after that. A lane reset must last at least two ``lane_rclk_N`` edges, which is far longer than
+``lane_rclk_N`` edge after that and stores its first word at the third. A lane reset must last at least two ``lane_rclk_N`` edges, which is far longer than
 the sampling needs. With ``scan_mode`` high the write side is cleared straight from the port instead.
 
 .. list-table::
@@ -179,7 +179,8 @@ Lanes
 
 A lane word is stored on a rising edge of ``lane_rclk_N`` when ``lane_valid_N`` is high, the write side is out of reset
 and the buffer is not full. Each lane holds nine words, eight in the lane clock and one in a head register on
-``clk_core``, and its write side sees the buffer full when eight words are waiting to move into the head register. Once
+``clk_core``, and its write side sees the buffer full when eight words are waiting to move into the head register. A word
+that finds its head free is there from the third or fourth ``clk_core`` edge after the lane edge that stores it. Once
 the link is up ``lane_valid_N`` is high in every lane cycle. Each lane sends the alignment marker ``40'hC3_5A_96_0F_E1``
 as every 18th word and 17 data words between markers. Up to three words of skew between lanes, at unrelated lane phases,
 are absorbed with no lost or repeated word. Alignment after a reset or a relock tolerates about five words of skew,
@@ -187,7 +188,7 @@ because a marker that waits at a lane head is dropped once another lane has popp
 
 The data stream is the sequence of rows after the alignment markers, one word from each lane, where row bit 40L + i is
 bit i of lane L. Stream index 0 is bit 0 of the first row after the markers at which the lanes aligned. Markers are not
-part of the stream. Draining starts at the first frame-phase-0 cycle at which the reservoir holds 480 bits. From then on
+part of the stream. Draining starts at the first frame-phase-0 cycle at which the reservoir holds 640 bits. From then on
 every cycle takes the oldest 12 bits (frame phases 0 to 3) or 4 bits (phase 4) of the stream, bit 0 of them being the
 oldest, whether the lanes are the selected source or not. When fewer bits are stored than the cycle needs, the cycle
 gets zero bits, removes none and counts an underrun. Before draining starts the lane bits are zero and nothing is
@@ -243,9 +244,28 @@ AXI4-Lite
 - When the slave is idle and a write and a read are pending in the same ``clk_cfg`` cycle, the write goes first.
 - Ready is high for exactly one ``clk_cfg`` cycle, the cycle after the idle slave has seen valid. A register access
   raises ``s_axi_bvalid`` or ``s_axi_rvalid`` one ``clk_cfg`` cycle after its address handshake. A macro access or a
-  counter clear raises it once the core has answered. After the response handshake the slave is idle for one cycle, so
-  back-to-back register accesses take four ``clk_cfg`` cycles each.
+  counter clear raises it once the core has answered, within the time that the table below gives. After the response
+  handshake the slave is idle for one cycle, so back-to-back register accesses take four ``clk_cfg`` cycles each.
 - ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until their ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - access
+     - ``clk_cfg`` cycles from the address handshake to ``s_axi_bvalid`` or ``s_axi_rvalid``
+   * - register, pattern staging write (parts 0 to 2), refused transfer
+     - 1
+   * - counter clear, PREDIST write
+     - 2
+   * - PREDIST read
+     - 3
+   * - PATTERN read, PATTERN write of part 3
+     - 3 or 4
+   * - DIST_TABLE read or write
+     - 3 to 5
+
+A macro access or counter clear that meets a core reset ends with SLVERR sooner.
 - OKAY is 2'b00 and SLVERR is 2'b10. A refused write changes nothing, and a refused read returns 0.
 - Every register is 32 bits wide. Writes to unused bits are ignored and unused bits read as 0. PULSE_COEF is the one
   register that is sign-extended on read.
@@ -410,12 +430,12 @@ read 0. COMMIT bit 1 is the readiness of the specification (section Segments and
      - the last segment start loaded a COMMIT
 
 SEG_BITPOS holds DRAIN_POS in cycle n+2 of the last segment start, which is the stream index of the first lane bit of
-the segment's first symbol. DRAIN_POS counts the bits drained since the current drain start and wraps at 32 bits. An
+the segment's first symbol. SEG_BITPOS reads 0 when SEG_STATUS bit 0 is 0. DRAIN_POS counts the bits drained since the current drain start and wraps at 32 bits. An
 underrun cycle drains none. The testbench takes the frame phase of every cycle from SEG_STATUS and the lane stream
 position from SEG_BITPOS.
 
 DISCARD counts the words popped without being used: heads that are not markers while the lanes are unaligned, markers
-that waited too long, every head of a lane out of reset from another lane's read-side reset until that lane's first word after the reset, and the data heads
+that waited too long or expired while a lane buffer was full, every head of a lane out of reset from another lane's read-side reset until that lane's first word after the reset, and the data heads
 dropped at a relock. Markers popped together to align are not counted, nor are the words that a lane or core reset
 clears from a lane buffer.
 
@@ -433,14 +453,14 @@ are not part of the shadow set. A write takes effect in its write cycle whether 
 does not order it against segments.
 
 - DIST_TABLE accesses are made only in the one cycle of each frame in which the shaper makes no lookup, so an access
-  waits up to five cycles. A write replaces the entries of all three tables at that address.
+  waits up to four ``clk_core`` cycles for its slot. A write replaces the entries of all three tables at that address.
 - PATTERN accesses are made in a cycle in which the pattern feed neither refills nor prefetches. The feed reads about
-  once in 12 cycles, and its restart prefetch reads two words each time it fills the restart buffer, so the wait is a
-  few cycles at most.
+  once in 12 cycles, and its restart prefetch reads two words each time it fills the restart buffer, so an access
+  waits at most three ``clk_core`` cycles for a free one.
 - PREDIST accesses are made only while the engine is stopped, when the datapath does not read the tables.
 
 The pattern macro is 128 bits wide and AXI is 32. A write to part q = 0, 1 or 2 of any pattern word loads staging
-register q and does not touch the macro. A write to part 3 of word w writes {wdata, stage 2, stage 1, stage 0} to word
+register q, does not touch the macro and answers as a register access. A write to part 3 of word w writes {wdata, stage 2, stage 1, stage 0} to word
 w. The staging registers keep their value until they are written again, so the word address of parts 0 to 2 is not
 used, and configuration reset clears them to zero. A read of part q reads word w from the macro and returns bits
 [32q+31:32q]. The staging registers cannot be read.
@@ -538,7 +558,8 @@ Where requests meet
        been made, and a register write in flight, a COMMIT write included, is undone by the clear.
    * - First AXI access after configuration reset
      - The port takes no transfer until the core has acknowledged the clear. With no load in flight the outputs are
-       live again from the third ``clk_cfg`` edge after ``cfg_rst_n`` rises. The first transfer finds the shadow set at
+       live again from the third ``clk_cfg`` edge after ``cfg_rst_n`` rises, and the slave first samples valid at the
+       fourth. The first transfer finds the shadow set at
        its defaults, COMMIT clear and the pattern staging registers at zero.
    * - Configuration reset during a load
      - The load completes with the shadow values from before the reset. The core acknowledges the clear once the load

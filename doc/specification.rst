@@ -84,9 +84,12 @@ The shaper takes 12 bits in four cycles of every five and 4 bits in the fifth. F
 amplitude indices, which is exactly what four dimensions use in five cycles, and every cycle adds four sign bits. The
 engine therefore consumes 52 bits per five-cycle frame, 10.4 bits a cycle or 11.05 Gb/s.
 
-The lanes carry 4 x 40 bits at 73.125 MHz, which is 11.70 Gb/s. Each lane sends one alignment marker in every 18 words,
-so 17/18 of that, 11.05 Gb/s, is data. The two rates are equal. ``lane_valid_N`` is high in every lane cycle once the
-link is up, and a word that the PCS leaves out is lost for good, because there is no surplus. It is counted.
+The lanes carry 4 x 40 bits at 73.125 MHz, which is 11.70 Gb/s, from lane clocks locked to the same board reference
+as ``clk_core``. Each lane sends one alignment marker in every 18 words, so 17/18 of that, 11.05 Gb/s, is data. The two
+rates are exactly equal, because both clocks come from one reference. ``lane_valid_N`` is high in every lane cycle once
+the link is up, and a word that the PCS leaves out is lost for good, because there is no surplus. It is counted. The
+lanes arrive up to three words apart, and each lane's phase wanders by up to one word either way of its own mean
+phase, independently of the others.
 
 .. list-table::
    :header-rows: 1
@@ -123,26 +126,30 @@ Once the four lanes are aligned, ``txdsp_lane_feed`` moves one row at a time int
 sources never moves this steady state. A row arrives every 14.53 cycles for 17 rows, and then the marker leaves a gap of
 one word time, so the stored bits swing by 302 bits over each marker period.
 
-Draining starts at the first frame-phase-0 cycle at which the fill has reached START_FILL = 480 bits. After alignment
-the fill grows in whole rows, so this is the cycle after the third row of a marker period at the earliest, and the fill
-pattern that follows is tied to the marker period. Relative to START_FILL it moves as follows:
+Draining starts at the first frame-phase-0 cycle at which the fill has reached START_FILL = 640 bits. After alignment
+the fill grows in whole rows, so this is the cycle after the fourth row of a marker period (row 3) at the earliest, and
+the fill pattern that follows is tied to the marker period. Relative to START_FILL it moves as follows:
 
-- It rises by 8.9 bits per row to START_FILL + 124.4 just after row 16.
-- It falls across the marker gap to START_FILL - 177.8 just before the next row 0. The difference is the 302-bit swing.
+- It rises by 8.9 bits per row to START_FILL + 115.6 just after row 16.
+- It falls across the marker gap to START_FILL - 186.7 just before the next row 0. The difference is the 302-bit swing.
 - Waiting for frame phase 0 delays the drain start by up to four cycles, which raises the whole pattern by up to 41.6
   bits.
-- The rows are paced by the latest lane. One word of independent phase wander per lane, either way, moves them by up to
-  one word time, which shifts the fill by up to 151.1 bits either way.
+- The rows are paced by the latest lane. A drain can start with the lanes at one end of their wander and run on until
+  they reach the other end, so the rows can move by up to two word times after the drain starts, which shifts the fill
+  by up to 302.2 bits either way.
 
-The lowest fill is 480 - 177.8 - 151.1 = 151.1 bits, well above the 12 bits of one cycle even when a row is seen a
-cycle late through the pointer synchronizer. Two rows (320 bits) would fall to -8.9 bits and underrun, so three rows is
+The lowest fill is 640 - 186.7 - 302.2 = 151.1 bits, or about 140 bits once the whole-cycle reads of 12 and 4 bits
+and the row timing are counted, well above the 12 bits of one cycle even when a row is seen a cycle late through the
+pointer synchronizer. Three rows (480 bits) would fall to 0 bits and underrun, so four rows is
 the smallest start fill.
 
-The highest fill, just after a row, is 480 + 124.4 + 41.6 + 151.1 = 797.2 bits, so the reservoir holds five rows, 800
-bits. It then takes every row as soon as the row is complete, and the lane buffers carry only skew and synchronizer
-delay. The rows sit in a ring of five 160-bit slots, and a row is taken when a slot is free. In the corner where all
-terms add, a row can wait one or two cycles for room, which the lane budget below includes. With four rows (640 bits) a
-row would wait up to 15 cycles, a whole word time, and that wait would sit in the lane buffers.
+The highest fill, just after a row, is 640 + 115.6 + 41.6 + 302.2 = 1099.4 bits, and rows arrive on whole core cycles
+through the synchronizer, which adds up to two cycles (21 bits) of row timing, so we take 1120 bits. The rows sit in a
+ring of six 160-bit slots (960 bits), and a row is taken when a slot is free, which is when fewer than six rows are
+stored. Above 960 bits a row therefore waits in the lane buffers until the oldest row has been read, up to
+(1120 - 960) / 10.4 = 15.4 cycles. This happens only after the lanes have moved more than 0.94 words early since the
+drain started, and the lane budget below includes it. A seventh slot would take every row at once, for another 160
+flops.
 
 The reservoir is read at 4-bit granularity, oldest bit first. A cycle that finds fewer bits than it needs gets zero
 bits, removes none and counts an underrun, and the output timing never moves.
@@ -160,8 +167,8 @@ free for the lane side as soon as its word has been fetched.
 
 The write side stores a word when, through its synchronized copy of the read pointer, fewer than 8 entries are
 unfetched. That copy is two lane cycles old. We take D, the time from a lane edge to the pop of that word in the latest
-lane, as at most six cycles (two or three for the Gray synchronizer, one for the head register, one or two waiting for
-room), which is 0.41 of a word time.
+lane, as at most six cycles while no row waits for a slot (two or three for the Gray synchronizer, one for the head
+register and up to two of margin), which is 0.41 of a word time.
 
 In a lane whose words arrive s word times ahead of the latest lane, the head always holds a word that waits for the
 latest lane. That word no longer occupies an entry, which makes up for the stale read pointer, so the words held just
@@ -196,14 +203,16 @@ In the latest lane the head is mostly empty, and the stale pointer makes its wri
      - 6
      - 6
 
-With three words of skew and one word of independent wander on each lane, the earliest lane can lead the latest by five
-words and holds six. Words are dropped only from a lead of 7 - D/14.53 = 6.59 words, so sustained traffic has a margin
+With three words of skew and the two end lanes at opposite ends of their wander, the earliest lane can lead the latest
+by five words and holds six. Words are dropped only from a lead of 7 - D/14.53 = 6.59 words, so sustained traffic has a margin
 of 1.59 words. A third stage in the read-pointer synchronizer would cost one word of it. A lane-level simulation of the
 RTL gave an earliest-lane occupancy of 4 words at three words of skew and 6 words at 5.05 words, with the write side
 seeing the same counts. Alignment is the tighter limit (see Alignment).
 
-The two worst cases do not meet. The reservoir is fullest when the latest lane runs early, which narrows the skew, and
-the skew is widest when the latest lane runs late, when the reservoir is low and never refuses a row.
+A row that waits for a slot (see Lane reservoir) adds its wait to D in every lane. It waits only after the latest lane
+has moved m > 0.94 words early since the drain started, for at most m - 0.94 word times, and that move shortens every
+lead to at most 5 - m words. The lead and the wait together stay under 4.06 words, so the earliest lane then holds at
+most five words. The two worst cases do not meet.
 
 
 Alignment
@@ -218,6 +227,8 @@ when it equals ``40'hC3_5A_96_0F_E1``.
   marker reached the head. It is then popped and counted in DISCARD, even in a cycle in which all four heads are
   markers. Without this, a lane that missed a marker (a lane reset, a stopped lane clock, a marker left out by the PCS)
   would lock one marker period away from the others.
+- From the cycle after the core sees any lane buffer full (eight words behind its head) until a cycle in which no lane
+  has a head word, every waiting marker expires at once.
 - From the read-side reset of any lane, by a lane or core reset, until that lane's first word after the reset reaches
   its head, every present head is popped and counted, markers included, so that no lane waits at a marker that the
   reset lane will never show. A lane whose clock is stopped leaves write-side reset only after two edges of its own
@@ -227,11 +238,14 @@ when it equals ``40'hC3_5A_96_0F_E1``.
   popped together.
 - A marker at a row position, a data word at the marker position, or a head that carries the loss flag counts a relock,
   flushes the reservoir, stops draining and returns to the unaligned state. The data heads of that cycle are popped and
-  counted, and marker heads are kept.
-- A lane reset drops alignment and flushes the reservoir in the same way, without counting a relock.
+  counted, and marker heads are kept. The cycle that detects it still drains.
+- A lane reset drops alignment and flushes the reservoir in the same way, without counting a relock. No head is popped
+  in the cycle in which the core sees the reset.
 
 Alignment uses the first marker that all four lanes present. Because a marker expires after four pops of another lane,
-alignment holds only for skew under five words, against 4.5 words in the budget. The testbench aligns at the first
+alignment holds only for a lead under five words. The budget reaches a lead of five words only while the two end lanes
+sit at opposite ends of their wander, and there the lanes do not align until the wander moves (M1 in the design
+review). The testbench aligns at the first
 marker with 4.94 words and misses it from 4.95 words, and at 5.0 words the lanes never align. With three words of skew
 no word is lost in a budgeted case.
 
@@ -258,7 +272,10 @@ last restart, and takes bits only in cycles in which the shaper takes pattern bi
 one 128-bit word whenever it has room, and it gives zero bits in a cycle in which it holds too few.
 
 While a COMMIT that selects the pattern is armed, the feed prefetches word 0 and word 1 into a separate 256-bit restart
-buffer, or word 0 twice when PATTERN_LAST is 0, and ``pattern_ready`` rises when that buffer is full. The buffer and
+buffer, or word 0 twice when PATTERN_LAST is 0, and ``pattern_ready`` rises when that buffer is full. It rises at the third ``clk_core`` edge after the ``clk_cfg`` edge that
+arms the COMMIT, or the fourth when a refill takes the macro port first, and at the fifth at most while the feed fills
+from empty after cycle R. After a restart in cycle r it is high again from cycle r+4 while the COMMIT stays armed, and
+after a pattern write in cycle w from cycle w+4, or w+5 when a refill comes first. The buffer and
 ``pattern_ready`` are dropped when COMMIT falls, after a restart has used the buffer, and on any write to the pattern
 macro while a pattern COMMIT is armed, and the prefetch then runs again while the COMMIT stays armed. A write made in
 cycle w affects takes from cycle w+1 on. The macro port serves the feed's refills first, then the prefetch, and an AXI
@@ -277,7 +294,8 @@ The shadow set in ``txdsp_regs`` holds run, source, table select, PATTERN_LAST, 
 ``BFLY_TAPS`` butterfly taps. A write to COMMIT arms it, and the shadow set is frozen while it is armed. A segment start
 in cycle n finds an armed COMMIT ready when all of the following hold:
 
-- COMMIT has been armed in the core since cycle n-24 or earlier, counted again from cycle R after a core reset,
+- COMMIT has been armed in the core since cycle n-24 or earlier, counted from the ``clk_cfg`` edge that raises
+  ``s_axi_bvalid`` for the COMMIT write, and again from cycle R after a core reset,
 - the restart buffer is full (``pattern_ready``) if the COMMIT selects the pattern,
 - ``cfg_clear_pending`` is low (see Resets),
 - the COMMIT has not been taken by an earlier segment start.
@@ -312,7 +330,8 @@ Each unit loads its part of the shadow set as the load marker passes:
      - run
 
 As the load marker enters register 17, the core raises ``commit_done`` (cycle n+17) and holds it until it sees COMMIT
-low. The register file clears COMMIT on the rising edge of ``commit_done`` only, so a COMMIT armed again right after the
+low. COMMIT clears at the first ``clk_cfg`` edge after the start of cycle n+17. The register file clears COMMIT on the
+rising edge of ``commit_done`` only, so a COMMIT armed again right after the
 clear is never cleared by the completion of the one before. A new COMMIT can only be armed after the clear, so at most
 one load marker is in flight.
 
@@ -825,17 +844,26 @@ the bench and measures the latency of each load.
        period coded into the lane data, so that a lock one period off shows in the output, checked bit exact after the
        drain restarts, with RELOCK and LOSS at zero
    * - ``test=lane_skew``
-     - lane 3 behind lane 0 by the budgeted 4.5 words (``+skew_words`` sets another value), aligned at the first marker
-       at power-on, after a lane reset and after a relock
+     - lane 3 behind lane 0 by 4.5 words (``+skew_words`` sets another value), aligned at the first marker at power-on,
+       after a lane reset and after a relock, then four wander cases (``+wander`` picks one): lane clocks locked to
+       ``clk_core``, the lanes one word early when the drain starts and drifting at 100 ppm to one word late, with row 3
+       at the edges of the frame positions where a three-row start fill underruns, every output cycle against the model
+       and every counter at zero
+   * - ``test=lane_stop``
+     - 256 cases of a lane clock stopped without its reset (W6), other lanes stopped together, a lane reset while
+       another lane is stopped (W7) and a marker left out on the trailing lane, over stop lengths and lane phases at
+       both edges of each failing window, with segments started at least every 40 cycles until the lanes drain again,
+       every drain compared with the model and RELOCK checked exactly
    * - ``test=lane_errors``
      - a word left out on one lane, a marker left out on one lane, markers in a row position, data in place of the
        markers, a lane clock stopped without a reset, with the counters checked after each relock, and a one-edge core
        and lane reset in test mode that must clear UNDERRUN
 
-On the current RTL every run passes, and the bench reports ``words_per_kcycle`` 1000 and ``segment_latency_cycles`` 17.
+On the current RTL every run passes, every drain starts in the first frame-phase-0 cycle after the fourth row of its
+marker period is stored, and the bench reports ``words_per_kcycle`` 1000 and ``segment_latency_cycles`` 17.
 
-signoff's mutant check catches 29 of 30 drawn mutants over all modules and 18 of 20 in control logic. Three survive,
-and no test that follows this specification can catch them:
+signoff's mutant check catches 28 of 30 drawn mutants over all modules, with one more proved equivalent, and 18 of 20
+in control logic. Four survive, and no test that follows this specification can catch them:
 
 - ``marker8_valid`` forced high in the pulse shaper. The load bit never rises without valid, and every later use of
   valid is combined with load, so no output changes.
@@ -843,6 +871,8 @@ and no test that follows this specification can catch them:
   registers document states.
 - the load-in-flight count of the merge port never falling. It only keeps the pipeline clock gate open while the engine
   is stopped, which changes power and no output.
+- the test enable of every clock gate held low. It matters only with ``scan_en`` high, when the scan chains that the
+  layout adds are shifted, and ``make check-scan`` shifts every chain of the final netlist.
 
 Our own checks cover what ``signoff`` does not measure:
 
@@ -883,3 +913,8 @@ the reset reaches its head (W1 in the design review). The reason is the failing 
 lane whose clock stayed stopped through its reset locked one marker period away from the others and wrong data reached
 the merge port. The change adds one 4-bit register and renames nothing. The bench gained ``test=lane_restart`` and
 ``test=lane_skew`` and a scan-mode lane reset in ``test=lane_reset`` with it.
+
+Release 1.2 carries two more, each with its failing run. Every waiting marker now expires while a lane buffer is full
+(``backlog_flush`` in ``txdsp_lane_feed`` and a full flag from each ``txdsp_lane_rx``), for W6 and W7 and the run
+``test=lane_stop``. The lane reservoir starts at four rows and holds six (W8, A4), for the wander cases of
+``test=lane_skew``.
