@@ -8,12 +8,11 @@ ten SRAM macros. Lanes enter on the west edge, merge samples leave on the east e
 ports, registers and their timing at the ports are given in the TXDSP ports and registers document, and the
 architecture in the TXDSP specification.
 
-The block is signed off. Run F6 built it with ``make signoff`` from an empty build folder, and its sign-off run SO12
-ended in SIGNOFF PASS with every own check of ``make signoff`` passing. The hand-off views were written and compared on
-the same database (V3). Every figure below names the run that made it, and all of them come from F6, SO12 and V3. The
-RTL is that of the W1 fix (f3b5b9c), unchanged since. The release run of release 1.1, F7 at commit 6b573fc, built the
-same database byte for byte, and its runs SO15, V4 and R3 (``signoff run --release``, SIGNOFF PASS) repeated every
-figure. The items that stay open are listed at the end.
+The block is release 1.2. Its RTL is release 1.1's with the W6/W7 marker flush and the six-row lane reservoir (W8),
+both added in 4508e2f. Run F9 built it with ``make signoff``, and every own check of ``make signoff`` passed. Its
+sign-off run SO18 ended in SIGNOFF FAIL with 28 checks passed and one failed, ``record``, so the block is not signed
+off. Every figure below names the run that made it. The release run of release 1.2 repeats these figures
+(``runs/r13_release12.rst``). The items that stay open are listed at the end.
 
 
 Pin map
@@ -21,7 +20,7 @@ Pin map
 
 Pins sit on the die boundary, on M4 on the west and east edges and on M5 on the north and south edges. Each pin is
 0.096 x 0.024 um, placed on a 0.048 um grid. Positions below are pin centers in um from the die's lower left
-corner, read from the final DEF of run F6. The floorplan spreads each group evenly over its stretch of edge.
+corner, read from the final DEF of run F9. The floorplan spreads each group evenly over its stretch of edge.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +63,7 @@ of the east edge. ``lane_rclk_N`` sits in the middle of its own lane's data pins
 
 The block routes signals on M1 to M7 and builds its grid up to M7. M8 and M9 carry a mesh that stands for the chip grid
 over the block. The supply pins are the M9 straps of that mesh, 1.6 um wide on a 5.4 um pitch per net and running
-north to south (F6):
+north to south (F9):
 
 - ``VDD`` at x = 7.86 + 5.4k for k = 0 to 27 (7.86 to 153.66), from y = 2.151 to 129.609,
 - ``VSS`` at x = 5.16 + 5.4k for k = 0 to 27 (5.16 to 150.96), from y = 2.151 to 130.160, 2.7 um west of each
@@ -99,35 +98,35 @@ to each other, and the block crosses them itself.
      - value
      - run
    * - ``clk_core`` register arrival, mean (min to max)
-     - 347.7 ps (326.8 to 375.5 ps), 5850 registers
-     - F6
+     - 329.8 ps (314.9 to 355.0 ps), 6013 registers
+     - F9
    * - ``clk_core`` register spread
-     - 48.6 ps
-     - F6
+     - 40.0 ps
+     - F9
    * - ``clk_core`` latest clock pin and spread with ``clk_cfg`` and the macros, targets 420 ps and 80 ps
-     - 375.5 ps and 52.0 ps
-     - F6 (``make check-clocks``)
+     - 355.0 ps and 46.9 ps
+     - F9 (``make check-clocks``)
    * - ``clk_core`` register arrival, mean, as sign-off measures it
-     - 325.2 ps at SS, 240.9 ps at TT, 193.3 ps at FF
-     - SO12
+     - 308.3 ps at SS, 228.3 ps at TT, 182.6 ps at FF
+     - SO18
    * - ``clk_core`` port registers, largest offset from the mean (limit 47.1 ps)
-     - 25.9 ps at SS, 19.7 ps at TT, 16.3 ps at FF
-     - SO12
+     - 22.7 ps at SS, 17.1 ps at TT, 14.4 ps at FF
+     - SO18
    * - ``clk_cfg`` register arrival, mean
-     - 340.5 ps (flow), 318.2 ps (sign-off)
-     - F6, SO12
+     - 323.6 ps (flow), 302.2 ps (sign-off)
+     - F9, SO18
    * - ``clk_cfg`` mean against ``clk_core`` mean, limit 40 ps
-     - -7.2 ps at SS, -3.2 ps at FF
-     - F6 (``make check-clocks``)
+     - -6.1 ps at SS, -3.8 ps at FF
+     - F9 (``make check-clocks``)
    * - lane clock register arrival, mean, lanes 0 to 3
-     - 147.5, 149.6, 152.2 and 155.0 ps
-     - F6
+     - 146.1, 148.9, 153.0 and 155.2 ps
+     - F9
    * - lane clock register arrival, latest and spread, targets 350 ps and 80 ps
-     - 159.6 ps and 28.7 ps (lane 3)
-     - F6
+     - 161.1 ps and 29.6 ps (lane 3)
+     - F9
    * - lane clock register arrival, mean, as sign-off measures it
-     - 136.3, 138.2, 140.7 and 143.4 ps
-     - SO12
+     - 134.9, 137.6, 141.4 and 143.6 ps
+     - SO18
 
 The flow's figures come from its final clock report with its own extraction, and the sign-off figures from signoff's
 ``clocks`` check, which extracts again per corner. The two differ by 10 to 25 ps. Each macro clock pin has a buffer of
@@ -183,7 +182,7 @@ input or output delay of the ``func`` constraints, the inside part is the rest o
 
 The merge unit receives ``merge_valid`` and ``merge_sample`` straight from register 17, which stands beside the east
 pins. The constraints require them to settle within 329.4 ps of the block's mean ``clk_core`` arrival at SS, with 5%
-OCV and 28 ps of setup uncertainty counted inside the block, and setup passes at SS in SO12. The merge unit
+OCV and 28 ps of setup uncertainty counted inside the block, and setup passes at SS in SO18. The merge unit
 therefore has 611.8 ps for the wire and its own setup. The outputs do not change before the mean arrival, so the merge
 unit's hold margin must come from its own side. ``merge_sample`` is zero whenever ``merge_valid`` is low.
 ``merge_seg_start`` must arrive at the pin within 611.8 ps of the same mean arrival, and it is captured by register 1
@@ -202,7 +201,7 @@ Test mode
 ``clk_core``, it stops the divider from being reset, and it makes every reset come straight from its port, with the
 lane write sides cleared directly by ``lane_rst_n_N``. ``scan_en`` is the shift enable of all 12 chains and the test
 enable of every clock gate but the ``clk_cfg`` gate. Every clock shifts at 5 ns from its own port. The flops with an
-asynchronous reset (reset synchronizers, lane pointers and the lane lock state, 164 flops in F6) are in no chain.
+asynchronous reset (reset synchronizers, lane pointers and the lane lock state, 164 flops in F9) are in no chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -215,15 +214,19 @@ asynchronous reset (reset synchronizers, lane pointers and the lane lock state, 
    * - 0 to 3
      - ``lane_rclk_0`` to ``lane_rclk_3``, one each
      - 338
-     - F6
-   * - 4 to 11
+     - F9
+   * - 4, 6, 8, 9, 11
      - ``clk_core`` and ``clk_cfg``
-     - 783
-     - F6
+     - 803
+     - F9
+   * - 5, 7, 10
+     - ``clk_core`` and ``clk_cfg``
+     - 804
+     - F9
 
-The chain lengths were traced through the scan inputs of the final netlist of F6, 7616 flops in all, and ``make
-check-scan`` shifted every chain intact on that netlist. The longest chain takes 783 shift cycles, 3.92 us per load at
-5 ns. Test-mode timing passes at every corner in SO12: setup +219.9 ps at SS, hold +0.6 ps at FF and removal +8.4 ps
+The chain lengths were traced through the scan inputs of the final netlist of F9, 7779 flops in all, and ``make
+check-scan`` shifted every chain intact on that netlist. The longest chain takes 804 shift cycles, 4.02 us per load at
+5 ns. Test-mode timing passes at every corner in SO18: setup +356.9 ps at SS, hold +4.3 ps at FF and removal +12.2 ps
 at FF, the worst of the three corners.
 
 
@@ -325,7 +328,7 @@ sign-off configuration (mode ``func``) were written by the flow from the floorpl
   8 um south of the group's center.
 - Each bump is moved across onto the nearest M9 strap of its own net, as the bump map would be drawn, and fed at the
   center and both edges of a 16 um pad along each strap under the pad. The M8 and M9 straps stand at a 5.4 um pitch,
-  so a pad covers three straps of its net, which gives 11 bumps and 99 feed points per net (run SO12).
+  so a pad covers three straps of its net, which gives 11 bumps and 99 feed points per net (run SO18).
 
 .. list-table:: Bump centers as fed in sign-off (um)
    :header-rows: 1
@@ -349,17 +352,17 @@ sign-off configuration (mode ``func``) were written by the flow from the floorpl
      - value
      - run
    * - power at TT, ``test=workload``, mode ``func``
-     - 56.3 mW (about 1.80 W for 32 engines)
-     - SO12
+     - 56.2 mW (about 1.80 W for 32 engines)
+     - SO18
    * - of which macro power
      - 39.0 mW
-     - SO12
+     - SO18
    * - static drop on ``VDD``, limit 3%
      - 1.81% (12.7 mV), at predistorter table 3
-     - SO12
+     - SO18
    * - static drop on ``VSS``, limit 3%
      - 1.77% (12.4 mV), at predistorter table 4
-     - SO12
+     - SO18
 
 The drop is counted from the bumps, so the block takes about 60% of the 3% and leaves about 1.2% to the chip grid
 above the bumps, on both rails. With an earlier 21.6 um pitch of M8 and M9 the predistorter column read 4.70% on
@@ -375,11 +378,10 @@ is an estimate:
 
 - Setup and hold at SS and FF. The macros carry 10% OCV instead of 5%, 240 ps clock to output and 55 ps setup, and
   their inputs need about 50 ps of hold.
-- The clock figures with the macros counted, such as the 375.5 ps latest ``clk_core`` pin and the 52.0 ps spread of F6,
-  and the clock pin slew at TT (28.7 ps in SO12).
+- The clock figures with the macros counted, such as the 355.0 ps latest ``clk_core`` pin and the 46.9 ps spread of F9.
 - Power. The Liberty views give each macro about 3.0 mW at TT whatever its size, 30.0 mW for the ten, and the sign-off
   macro power table adds 3.0, 1.2 and 0.6 mW per macro, 9.0 mW in all. The two together make the 39.0 mW of macro
-  power in run SO12.
+  power in run SO18.
 - The static drop, which rests on that macro power.
 
 The specification's grid derivation uses the 24.0 mW that the Liberty views give the eight predistorter macros at TT.
@@ -414,7 +416,8 @@ loads one mode at one corner, so that no fast view carries the slow corner's clo
      - timing models for ``func`` at SS, TT and FF and ``shift`` at SS and FF, each with an early file for
        ``read_liberty -min``, written without a driving cell on the clock ports
 
-The models were compared with the flat block's timing at the same corner (``make check-model``, run V3 on F6). The
+The models were compared with the flat block's timing at the same corner (``make check-model``, run V3 on F6). This
+is the comparison of release 1.1's database, and it stands until the views of release 1.2 are compared. The
 merge port arcs and the AXI outputs agree within 6 ps at every corner. The AXI inputs read up to 30.7 ps pessimistic
 for hold and 20.1 ps for setup at SS, where the flat block reads their
 hold at +27.3 ps and the model at -3.4 ps, because the flat block credits them the clock path they share with the
@@ -427,15 +430,20 @@ every other figure.
 Open items
 ----------
 
-These are the open items after sign-off run SO12 on F6 (``runs/r10_closure.rst``), which ended in SIGNOFF PASS.
+These are the open items after sign-off run SO18 on F9.
 
+- SO18 failed its ``record`` check alone. It timed 40,840 endpoints, where ``runs/signoff.csv`` records 40,022 with a
+  tolerance of 800, and every other recorded figure was within its tolerance.
 - The timing models read the AXI input hold at SS 30.7 ps pessimistic (V3), past the 28 ps that ``make check-model``
   allows, so a top that times the block by its model reads those inputs' hold at -3.4 ps at SS where the flat block
   has +27.3 ps. Flat timing of the top with the block's netlist and SPEF does not carry that pessimism.
-- Hold at FF (+0.6 ps) and setup in ``func`` at SS (+14.1 ps) are met with little to spare (SO12).
-- W6 and W7 of the design review have no fix in this release. The reset rule under Reset sequencing avoids both.
-- On F6 and F7 no mode or corner of the ECO stage had a miss, so the final views come from the routed database
-  unchanged. In release 1.1 the stage routes any repair with a whole new detailed route (E6 in the run records: 0
-  violations in about two hours), which changes the parasitics of many nets. Since 7f8c567 it routes only the nets
-  that a repair changed and keeps every other wire (E9).
-- Three mutants survive that change no output the specification fixes.
+- Hold at FF (+4.3 ps) and setup in ``func`` at SS (+5.8 ps) are met with little to spare (SO18).
+- Alignment needs a lead under five words, because a marker expires after four pops of another lane (M1 of the design
+  review). The lane budget reaches a lead of five words only with the two end lanes at opposite ends of their wander,
+  and there the lanes do not align until the wander moves. No run covers a lead of 5.0 words.
+- In F9 the ECO stage repaired setup in ``func`` at SS and hold in ``func`` at FF. Its route stage routed the 54 nets
+  that the repairs left without wires and 17 held nets over changed cells, and kept every other wire. The rounds are
+  not repeated on that routed result, which sign-off alone judges.
+- Five mutants survive in SO18. The specification explains four of them, which change no output it fixes. The fifth
+  (survivor 107 in ``rtl/txdsp_lane_feed.sv``) starts a drain only once five rows are stored, and the specification
+  does not explain it.

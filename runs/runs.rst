@@ -535,6 +535,35 @@ that rest on the fakeram models are estimates.
      -
      -
      - ``bash .ci/run`` passed (15.5 minutes, alone on the machine)
+   * - F8, SO17
+     - 4508e2f
+     - make signoff from an empty build folder, fresh clone of 4508e2f (W6/W7 fix and six-row reservoir)
+     - -6.2
+     - -6.2
+     - +3.3
+     - 0
+     - 0 router violations in 32 minutes; ECO route 1 marker, then 0 after a retry
+     - SIGNOFF FAIL: ``slack`` (setup after the ECO round), ``lvs`` and ``routing`` (a held wire over a resized
+       flop); the ECO stage changed in 27e94de
+   * - P15
+     - 4508e2f
+     - placement, fresh clone of 0a3f919, empty HOME, new build folder removed at the end
+     -
+     -
+     -
+     -
+     -
+     - ``bash .ci/run`` passed (11 minutes, beside F9)
+   * - F9, SO18
+     - 4508e2f
+     - make signoff from the first ECO round on, on a copy of F8's build, flow files of 27e94de
+     - +5.8
+     - 0
+     - +4.3
+     - 0
+     - ECO route 71 nets, 0 markers in 3.7 minutes
+     - SIGNOFF FAIL on ``record`` alone (40,840 timed endpoints against 40,022 recorded for release 1.1); 28 checks
+       and every own check pass
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
 P7 to E1 ran the flow of 302e076 with the fill stage and the test-mode constraints of db4e7e3 (the routed stages
@@ -563,7 +592,8 @@ Records of the runs that decided something:
   the views V4 and CI from an empty build folder (P13).
 - ``r12_eco1.rst``: ECO 1 so far, the lane-stop bench run, the fix and its review, the count after synthesis, and
   the ECO route that keeps every other wire (E7 to E9, SO16).
+- ``r13_release12.rst``: release 1.2, the reservoir repair (W8) and its bench cases, the count after synthesis, the
+  full run F8 and the ECO stage's failures there, F9 (SO18), and the release run.
 
-``txdsp_place.png`` and ``txdsp_route.png`` are drawn by ``flow/lib/layout_image.py`` from a placed DEF of the P
-rows and the final DEF of F5 at 700 pixels, without the fill cells; F6's final DEF draws the same picture pixel for
-pixel, and F7's final DEF is F6's byte for byte.
+``txdsp_place.png`` is drawn by ``flow/lib/layout_image.py`` from a placed DEF of the P rows at 700 pixels, and
+``txdsp_route.png`` from the final DEF of F9, without the fill cells.
