@@ -348,8 +348,9 @@ Weaknesses found later
    * - W2
      - The plan claimed alignment tolerates about five words of skew (5.05 words in a lane-level simulation).
      - A marker expires after four pops of another lane, so alignment holds only under five words. The testbench aligns
-       at the first marker with 4.94 words, misses it from 4.95, and at 5.0 words the lanes never align. The budget of
-       4.5 words and the requirement of three hold, and the specification now states the limit.
+       at the first marker with 4.94 words, misses it from 4.95, and at 5.0 words the lanes never align. The
+       requirement of three words holds. The wander budget reaches a lead of five words, which stays open as M1, and
+       the specification states the limit.
      - ``test=lane_skew`` at the budgeted 4.5 words, after power-on, a lane reset and a relock. It was first written at
        5.0 words, where it failed, and the 4.94 and 4.95 word probes were run by hand with ``+skew_words``.
    * - W3

@@ -10,9 +10,10 @@ architecture in the TXDSP specification.
 
 The block is release 1.2. Its RTL is release 1.1's with the W6/W7 marker flush and the six-row lane reservoir (W8),
 both added in 4508e2f. Run F9 built it with ``make signoff``, and every own check of ``make signoff`` passed. Its
-sign-off run SO18 ended in SIGNOFF FAIL with 28 checks passed and one failed, ``record``, so the block is not signed
-off. Every figure below names the run that made it. The release run of release 1.2 repeats these figures
-(``runs/r13_release12.rst``). The items that stay open are listed at the end.
+sign-off run SO18 passed every check but ``record``, whose stored figures were release 1.1's. The release run of
+release 1.2, F10 at commit d8b9c53 from a clean checkout on F9's build, recorded the new figures, and its sign-off run
+SO19 ended in SIGNOFF PASS with the same figures and every own check passing (``runs/r13_release12.rst``). The block
+is signed off. Every figure below names the run that made it. The items that stay open are listed at the end.
 
 
 Pin map
@@ -416,11 +417,10 @@ loads one mode at one corner, so that no fast view carries the slow corner's clo
      - timing models for ``func`` at SS, TT and FF and ``shift`` at SS and FF, each with an early file for
        ``read_liberty -min``, written without a driving cell on the clock ports
 
-The models were compared with the flat block's timing at the same corner (``make check-model``, run V3 on F6). This
-is the comparison of release 1.1's database, and it stands until the views of release 1.2 are compared. The
-merge port arcs and the AXI outputs agree within 6 ps at every corner. The AXI inputs read up to 30.7 ps pessimistic
-for hold and 20.1 ps for setup at SS, where the flat block reads their
-hold at +27.3 ps and the model at -3.4 ps, because the flat block credits them the clock path they share with the
+The models were compared with the flat block's timing at the same corner (``make check-model``, run V5 on the
+release run's database), and every mode and corner passed. The merge port arcs and the AXI outputs agree within 4.1 ps
+at every corner. The AXI inputs read up to 28.0 ps pessimistic for hold and 19.7 ps for setup at SS, where the flat
+block reads their hold at +31.9 ps and the model at +3.9 ps (at FF +11.0 and -5.8 ps), because the flat block credits them the clock path they share with the
 ``clk_cfg`` gate, which a register outside the block does not share. The models relate the AXI arcs to ``clk_core``,
 since the timer cannot write arcs against a clock generated inside the block, so the top must time them against its
 own ``clk_cfg`` edge. The reset ports have no arcs in the models. The models rest on the typical-only SRAM views like
@@ -430,20 +430,17 @@ every other figure.
 Open items
 ----------
 
-These are the open items after sign-off run SO18 on F9.
+These are the open items after the release run's sign-off run SO19, which ended in SIGNOFF PASS.
 
-- SO18 failed its ``record`` check alone. It timed 40,840 endpoints, where ``runs/signoff.csv`` records 40,022 with a
-  tolerance of 800, and every other recorded figure was within its tolerance.
-- The timing models read the AXI input hold at SS 30.7 ps pessimistic (V3), past the 28 ps that ``make check-model``
-  allows, so a top that times the block by its model reads those inputs' hold at -3.4 ps at SS where the flat block
-  has +27.3 ps. Flat timing of the top with the block's netlist and SPEF does not carry that pessimism.
-- Hold at FF (+4.3 ps) and setup in ``func`` at SS (+5.8 ps) are met with little to spare (SO18).
+- The timing models read the AXI input hold 28.0 ps pessimistic at SS, exactly the 28 ps that ``make check-model``
+  allows (V5), and a top that times the block by its model reads those inputs' hold at -5.8 ps at FF where the flat
+  block has +11.0 ps. Flat timing of the top with the block's netlist and SPEF does not carry that pessimism.
+- Hold at FF (+4.3 ps) and setup in ``func`` at SS (+5.8 ps) are met with little to spare (SO18, SO19).
 - Alignment needs a lead under five words, because a marker expires after four pops of another lane (M1 of the design
   review). The lane budget reaches a lead of five words only with the two end lanes at opposite ends of their wander,
   and there the lanes do not align until the wander moves. No run covers a lead of 5.0 words.
 - In F9 the ECO stage repaired setup in ``func`` at SS and hold in ``func`` at FF. Its route stage routed the 54 nets
   that the repairs left without wires and 17 held nets over changed cells, and kept every other wire. The rounds are
   not repeated on that routed result, which sign-off alone judges.
-- Five mutants survive in SO18. The specification explains four of them, which change no output it fixes. The fifth
-  (survivor 107 in ``rtl/txdsp_lane_feed.sv``) starts a drain only once five rows are stored, and the specification
-  does not explain it.
+- Four mutants survive in SO19, and none changes an output that the specification fixes (its Verification
+  section).

@@ -170,3 +170,34 @@ Every own check passed, and its sign-off run SO18 passed 28 checks and failed on
    * - detailed routing
      - 86 minutes (F7)
      - 32 minutes (F8)
+
+Release run
+-----------
+
+Release 1.2 is commit d8b9c53 (tag ``v1.2``). Its release run F10 is ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 8
+--record"`` in a fresh clone of that commit, with a copy of F9's build folder. The stage stamps hash their inputs,
+and no stage ran again, since the release commit changes only the bench, the documents and the run records against
+F9's files. Every own check passed, and the sign-off run SO19 ended in SIGNOFF PASS in 24 minutes with F9's figures,
+which it recorded in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 171 s
+   PASS  lvs          7 of 7 items passed, 203 s
+   PASS  routing      5 of 5 items passed, 534 s
+   PASS  gatesim      24 of 24 items passed, 939 s
+   PASS  mutants      2 of 2 items passed, 954 s
+   SIGNOFF PASS txdsp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+SO19's bench is the one of the release commit, with the wander cases and the drain start check, and its mutant check
+lists four survivors, none in the lane feed. ``make views check-model`` on a second copy of F9's build at the same
+commit (V5) wrote every view and passed the model check in both modes at every corner. The AXI input hold at SS is
+28.0 ps pessimistic in the model, exactly the limit (30.7 ps on release 1.1, V4).
+
+``signoff run signoff/txdsp.toml --release -j 8`` on F10's build (R4) ended in SIGNOFF PASS with 29 passed in 18
+minutes. ``record`` compared SO19's figures with the new ``runs/signoff.csv`` and found them within tolerance, and
+``signoff/pending`` is empty.
+
+Not checked: the block was not built again from an empty build folder at the release commit. F8 built every stage to
+the ECO stage from an empty folder at 4508e2f, whose RTL, synthesis and layout scripts are the release commit's, and
+F9 ran the ECO stage and everything after it with the release commit's flow.

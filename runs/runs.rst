@@ -564,6 +564,33 @@ that rest on the fakeram models are estimates.
      - ECO route 71 nets, 0 markers in 3.7 minutes
      - SIGNOFF FAIL on ``record`` alone (40,840 timed endpoints against 40,022 recorded for release 1.1); 28 checks
        and every own check pass
+   * - F10, SO19
+     - 4508e2f
+     - release run: make signoff in a fresh clone of d8b9c53 (release 1.2) on a copy of F9's build, --record
+     - +5.8
+     - 0
+     - +4.3
+     - 0
+     - no stage ran again
+     - SIGNOFF PASS, 28 checks pass, figures recorded; every own check passes; 24 minutes
+   * - V5
+     - 4508e2f
+     - make views and make check-model at d8b9c53 on a copy of F9's build
+     -
+     -
+     -
+     -
+     -
+     - model check passes in both modes at every corner; AXI input hold 28.0 ps pessimistic at SS, the limit
+   * - R4
+     - 4508e2f
+     - ``signoff run --release`` on F10
+     - +5.8
+     - 0
+     - +4.3
+     - 0
+     - drc pass
+     - SIGNOFF PASS, 29 checks pass, ``record`` within tolerance of ``runs/signoff.csv``; 18 minutes
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
 P7 to E1 ran the flow of 302e076 with the fill stage and the test-mode constraints of db4e7e3 (the routed stages

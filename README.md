@@ -9,17 +9,18 @@ as one level, `txdsp`, in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with ten SRAM
 
 ![Final block of release 1.2 (run F9), fill cells not drawn](runs/txdsp_route.png)
 
-Release 1.2 fixes the lane aligner (W6, W7) and the lane reservoir (W8) and lays the block out again. Run F9 built it
-with `make signoff` at eight threads from the full run F8 (same RTL, flow of 27e94de), and its sign-off run SO18
-passed every check of `signoff run` in both modes at SS, TT and FF but `record`, whose stored figures were those of
-release 1.1 (40,022 timed endpoints against 40,840 now). Every own check of `make signoff` passed on F9. The release
-run from a clean checkout, which records the new figures, is in `runs/r13_release12.rst`. Release 1.1 (tag `v1.1`)
-stays as it was; this tree no longer rebuilds it.
+The block is **signed off** and released as release 1.2, commit d8b9c530627070da95a31547980cc79ed1fc6da6 (tag
+`v1.2`). Its release run F10, `make signoff THREADS=8 SIGNOFF_FLAGS="-j 8 --record"` in a fresh clone of that commit
+on a copy of run F9's build folder, ended in SIGNOFF PASS (sign-off run SO19) with every check of `signoff run` passed
+or not applicable in both modes at SS, TT and FF, every own check of `make signoff` passing, and `signoff/pending`
+empty. `signoff run --release` on the same build ended in SIGNOFF PASS with 29 passed (R4). No stage of the flow ran again there.
+The commits after the release add the release run's records and figures to `runs/`, this README, the integration
+notes and the design review, and change no RTL, bench, constraint or flow file.
 
 ## Targets and results
 
-Figures from sign-off run SO18 on the final database of run F9 unless the row names another source (records in
-`runs/`). Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
+Figures from sign-off run SO18 on the final database of run F9, which the release run F10 (SO19) repeated figure for
+figure, unless the row names another source (records in `runs/`). Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -66,6 +67,9 @@ Closed:
   the route stage routes only the nets they changed, the held nets over new, resized or moved cells and the held
   nets named in a marker, and keeps every other wire. On F9 the rounds repaired a 14.4 ps setup miss in `func` at SS
   and a 2.5 ps hold miss at FF with 6 hold buffers, and the route stage routed 71 nets in 3.7 minutes with no marker.
+- the hand-off views by `make views` (LEF, netlists, SPEF, stand-alone SDC per mode and corner, Liberty models), with
+  the models compared to the flat block by `make check-model` in both modes at every corner (V5 on the release
+  build).
 - the design review's findings with their covering runs in `doc/design_review.rst`, and the integration notes in
   `doc/integration.rst`.
 
@@ -76,11 +80,27 @@ Open:
 - hold at FF stands at +4.3 ps and setup in `func` at SS at +5.8 ps (SO18): met, with little to spare. The ECO rounds
   time the nets they touch with estimated parasitics, which on F8 were 8.9 ps optimistic, and are not repeated on the
   routed result.
-- the hand-off views and the timing-model comparison of release 1.2 are in `runs/r13_release12.rst`. On release 1.1
-  the AXI input hold arcs of the SS models read 30.7 ps pessimistic against `make check-model`'s 28 ps (V4).
+- the timing models read the AXI input hold 28.0 ps pessimistic at SS, exactly the 28 ps that `make check-model`
+  allows (V5), because the flat block credits those inputs the clock path that they share with the `clk_cfg` gate.
 - four mutants survive that change no output the specification fixes.
 - no bench run moves the lanes from late to early after a drain starts, where rows wait for a reservoir slot, or
   moves the end lanes apart; the specification derives both.
+
+## Release 1.2
+
+Release 1.2 is commit d8b9c530627070da95a31547980cc79ed1fc6da6, tagged `v1.2`, and it is **signed off** (SO19 in
+the release run F10, and R4). It fixes W6 and W7 (wrong rows after a lane clock stops without its reset) with one flop
+that lets every waiting marker expire while a lane buffer has been seen full, and W8 (a reservoir underrun within the
+lane wander budget) with a reservoir that starts at four rows and holds six. Both went into one new layout rather than
+an ECO on release 1.1's routed block, since the sixth row slot adds 160 flops and a wider read select to a reservoir
+placed as one block. The change costs 163 flops, 55 instances and 44.2 um2 at synthesis (55,595 instances, 10,150.6
+um2 with the macros), and the whole block was placed and routed again. The ECO stage of the new run repaired setup
+and hold with 11 resized cells and 6 hold buffers and routed 71 nets while keeping every other wire
+(`runs/r13_release12.rst`).
+
+Open in release 1.2: M1 (no alignment at a lead of exactly five words), setup and hold met with little to spare,
+the AXI input hold of the timing model at the limit of `make check-model`, four surviving mutants, and no bench run
+for lanes moving from late to early or apart.
 
 ## Release 1.1
 
