@@ -591,6 +591,15 @@ that rest on the fakeram models are estimates.
      - 0
      - drc pass
      - SIGNOFF PASS, 29 checks pass, ``record`` within tolerance of ``runs/signoff.csv``; 18 minutes
+   * - P16
+     - 4508e2f
+     - placement, fresh clone of 1bc9fb9, empty HOME, new build folder removed at the end
+     -
+     -
+     -
+     -
+     -
+     - ``bash .ci/run`` passed (7.9 minutes, alone on the machine)
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
 P7 to E1 ran the flow of 302e076 with the fill stage and the test-mode constraints of db4e7e3 (the routed stages

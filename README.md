@@ -51,7 +51,7 @@ Closed:
 
 - full RTL at size, the reference model and the self-checking bench with 12 runs; signoff's `lock`, `design`,
   `bench`, `coverage` (lines 100%, branches 99.1%), `mutants`, `gatesim` (synthesized and final netlists), `equiv` and
-  `rtl` pass (SO18).
+  `rtl` pass (SO19, with the release bench).
 - W6, W7 and W8 of the design review, each with a bench run that fails on release 1.1's RTL and passes now
   (`test=lane_stop`, the wander cases of `test=lane_skew`), and the check that every drain starts where the
   specification puts it.
@@ -60,9 +60,9 @@ Closed:
   again at global route, detailed routing with no violation, the ECO stage, fill, GDS, on the outline frozen at RTL
   freeze. signoff's `structure`, `placement`, `macros`, `grid`, `routing`, `power`, `ir`, `crossings`, `drc`, `lvs`,
   `corners`, `parasitics`, `electrical`, `sdc`, `constrained`, `exceptions`, `clocks`, `slack` and `goals` pass
-  (SO18).
+  (SO18, SO19).
 - the project's own checks: `check-floorplan`, `check-sdc`, `check-xprop`, `check-scan` (all 12 chains, 7,779 flops,
-  on the final netlist), `check-vt`, `check-clocks` and `check-gray` pass on F9; each was seen failing on a bad input.
+  on the final netlist), `check-vt`, `check-clocks` and `check-gray` pass on F9 and F10; each was seen failing on a bad input.
 - the ECO stage in `make signoff`: four rounds, each in one mode at one corner, repair only a miss of their own, and
   the route stage routes only the nets they changed, the held nets over new, resized or moved cells and the held
   nets named in a marker, and keeps every other wire. On F9 the rounds repaired a 14.4 ps setup miss in `func` at SS
@@ -134,8 +134,8 @@ The test command, which `.ci/run` calls:
 It runs signoff's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, floorplan and placement, and
 then the floorplan and constraint checks and `signoff run --early` side by side on the placed database. `.ci/run`
 links `build/` to a new empty folder under `/var/cache` and removes it when it ends, so every CI run builds every
-stage that it checks. In a fresh clone of 0a3f919 with an empty HOME it passed in 11 minutes beside a full run
-(P15); earlier cold runs took 15.5 to 22 minutes.
+stage that it checks. In a fresh clone of 1bc9fb9 with an empty HOME it passed in 7.9 minutes (P16), and in 11
+minutes beside a full run at 0a3f919 (P15).
 
 `make signoff` builds the block to GDS, runs the ECO stage, and then every own check and the full `signoff run`. On
 this machine F8 reached the ECO stage in 65 minutes at eight threads from an empty build folder, 32 minutes of it in
