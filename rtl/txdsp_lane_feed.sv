@@ -39,7 +39,7 @@ module txdsp_lane_feed (
   localparam int ROW_SLOTS = 6;
   localparam int ROW_NIBBLES = 40;
   localparam int ROWS_PER_MARKER = 17;
-  localparam int MARKER_WAIT = 4;
+  localparam int MARKER_WAIT = 5;
 
   // LANE RESET HANDSHAKE
   // These flops drive asynchronous clears in the lane buffers. Core reset sets or clears them
