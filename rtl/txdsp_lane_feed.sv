@@ -157,14 +157,18 @@ module txdsp_lane_feed (
   assign flush = lock_error || lane_reset_seen;
 
   // From a read-side reset until the reset lane shows its first word, every word is dropped,
-  // markers too, so no lane waits at a marker that the reset lane may never see.
+  // markers too, so no lane waits at a marker that the reset lane may never see. A lock error
+  // at the marker position drops the markers as well, since the lane without one will not show
+  // it, and markers kept there would wait on top of the lanes' lead and overflow the earliest.
   always_comb begin
-    if (aligned_q) begin
-      discard = lock_error ? present & ~head_marker : 4'h0;
-    end else if (reset_drain) begin
+    if (!aligned_q) begin
+      discard = reset_drain ? present : present & (~head_marker | marker_expired);
+    end else if (!lock_error) begin
+      discard = 4'h0;
+    end else if (marker_slot) begin
       discard = present;
     end else begin
-      discard = present & (~head_marker | marker_expired);
+      discard = present & ~head_marker;
     end
   end
 
