@@ -298,9 +298,10 @@ We expect the chip to bring the block up as follows:
   cycle. Since the W1 fix a lane clock that stays stopped past the release no longer makes the lanes lock a marker
   period apart.
 - Assert a lane's reset when its link drops, and hold it until the clock runs and the link is up again. From release
-  1.2 a lane clock that stops without its reset only makes the lanes relock once it runs again. Release 1.1 and
-  earlier can give wrong rows after such a stop (W6) or after a lane reset while another lane's clock is stopped
-  without its own reset (W7), so there every stop must be covered by its lane's reset.
+  1.2 a lane clock that stops without its reset loses the words of the stop without a loss flag, so the rows taken
+  after it runs again, up to one marker period of them, join words of different stream positions until the lanes
+  relock. Covering every stop with its lane's reset avoids them. Release 1.1 and earlier can also give wrong rows
+  after that relock (W6) or after a lane reset while another lane's clock is stopped without its own reset (W7).
 - Software then loads the distribution table, the pattern and the predistorter tables, which have no reset content,
   while the engine is stopped, then the shadow set, and arms COMMIT with run = 1. The first segment start that finds
   the COMMIT ready loads it.

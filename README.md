@@ -89,7 +89,7 @@ Open:
 ## Release 1.2
 
 Release 1.2 is commit d8b9c530627070da95a31547980cc79ed1fc6da6, tagged `v1.2`, and it is **signed off** (SO19 in
-the release run F10, and R4). It fixes W6 and W7 (wrong rows after a lane clock stops without its reset) with one flop
+the release run F10, and R4). It fixes W6 and W7 (wrong rows after the relock that follows a lane clock stop without its reset) with one flop
 that lets every waiting marker expire while a lane buffer has been seen full, and W8 (a reservoir underrun within the
 lane wander budget) with a reservoir that starts at four rows and holds six. Both went into one new layout rather than
 an ECO on release 1.1's routed block, since the sixth row slot adds 160 flops and a wider read select to a reservoir
