@@ -1215,11 +1215,14 @@
   // SKEW AT THE BUDGET
 
   // Lane 3 trails lane 0 by 4.5 words, the budgeted skew with wander, or by +skew_words. The lanes must align at the first
-  // marker that all of them present at power-on, after a lane reset and after a relock.
+  // marker that all of them present at power-on, after a lane reset and after a relock, and again at the end of the run
+  // with the end lanes five words apart. Data words carry their marker period, so a lane that locks one period away from
+  // the others gives wrong bits.
   task automatic run_lane_skew();
     config_t cfg;
     int start;
     int slot;
+    period_stamp = 1;
     lane_skew[3] = int'($floor(skew_words));
     $display("lane 3 trails lane 0 by %0.3f words", skew_words);
     setup(1, 16);
@@ -1251,6 +1254,8 @@
     window_name = "wander";
     for (int k = 0; k < WANDER_CASES; k++)
       if (wander_pick < 0 || wander_pick == k) wander_case(k);
+
+    five_word_lead(cfg);
 
     cfg.run = 0;
     apply_config(cfg, start);
@@ -1374,6 +1379,93 @@
              wander_counts[6]);
     foreach (wander_counts[i])
       if (wander_counts[i] != 0) error($sformatf("wander %s: counters not zero after the drift", label));
+  endtask
+
+  // LEAD OF FIVE WORDS
+
+  // Three words of skew with lane 3 one word early and lane 1 one word late, phases held. Lane 3 leads lane 1 by
+  // exactly five words, so lane 1 pops five data words while the marker of lane 3 waits, one short of expiring it.
+  real lead_words [4] = '{0.14, 0.0, 3.665, 5.0};
+
+  string lead_periods = "";
+
+  // The aligning period is taken from the drain start, which the bench has timed from row 3.
+  task automatic check_lock_period(string what, int period);
+    if (lane_kind[lane_count-1] != LANE_STREAM || lane_base[lane_count-1] != period)
+      error($sformatf("%s at a lead of five words: aligned at marker period %0d, expected %0d", what,
+                      lane_base[lane_count-1], period));
+    lead_periods = {lead_periods, $sformatf(" %0d", lane_base[lane_count-1])};
+  endtask
+
+  task automatic five_word_lead(ref config_t cfg);
+    logic [31:0] status;
+    logic [31:0] discard;
+    int period;
+    int start;
+    int slot;
+    string label = $sformatf("held at leads %0.3f %0.3f %0.3f %0.3f", lead_words[0], lead_words[1], lead_words[2],
+                             lead_words[3]);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_period[lane] = core_period * LOCKED_RATIO;
+      lane_drop_slot[lane] = -1;
+    end
+    wait_ns(2.0 * lane_period[0]);
+
+    // lanes placed in reset
+    next_cycle();
+    for (int lane = 0; lane < 4; lane++) lane_rst_n[lane] = 0;
+    record_lanes(cycle, LANE_UNKNOWN, 0);
+    record_lanes(cycle + 8, LANE_ZERO, 0);
+    wait_cycles(24);
+    open_case(label);
+
+    // The core reset below restarts the frame, so the frame position given here only sets the lane phases.
+    period = latest_slot() / 18 + 4;
+    place_lanes(period, 2.5, lead_words);
+    lanes_up(18 * period - 11);
+
+    // power-on: every reset asserted and released together, and each lane sending from eleven words before its marker
+    next_cycle();
+    core_reset_now();
+    cfg_reset_begin();
+    if (latest_slot() >= 18 * period - 22) fatal($sformatf("no room for the power-on in wander %s", label));
+    while (latest_slot() < 18 * period - 22) next_cycle();
+    cfg_reset_end(0);
+    void'(core_reset_end());
+    for (int lane = 0; lane < 4; lane++) lane_rst_n[lane] = 1;
+    window_mark[window_count-1] = cycle;
+    apply_config(cfg, start);
+    check_segment(start, 1);
+
+    // draining two words after row 3 of the first marker period
+    while (latest_slot() < 18 * period + 6) next_cycle();
+    read_reg(REG_STATUS, status);
+    if (status[2:1] != 2'b11) begin
+      read_reg(REG_DISCARD, discard);
+      error($sformatf("wander %s: STATUS %h and DISCARD %0d after power-on, two words after row 3 of marker period %0d",
+                      label, status, discard, period));
+    end
+    wait_aligned();
+    check_counters(0, 0, START_DISCARDS, 0);
+    probe_segment();
+    check_lock_period("power-on", period);
+    clear_counters();
+    wait_cycles(300);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_slot(lane, 1);
+      period = lane_slot(lane) / 18 + 1;
+      lane_reset(lane, 7);
+      check_lock_period($sformatf("lane %0d reset", lane), period);
+    end
+
+    // a word of lane 3 left out: the loss relocks the aligned lanes
+    slot = slot_ahead(6);
+    lane_drop_slot[3] = slot;
+    record_lanes(cycle, LANE_UNKNOWN, 0);
+    check_after_error("a lost word at a lead of five words", slot, 1, -1, '{0, 0, 0, 1}, 0);
+    check_lock_period("relock", slot / 18 + 1);
+    $display("wander %s: aligned at marker periods%s (power-on, lane resets 0 to 3, relock)", label, lead_periods);
   endtask
 
   // LANE CLOCK STOPPED WITHOUT A RESET
@@ -1576,9 +1668,10 @@
     close_case(label, 0);
   endtask
 
-  // Lane 3 trails lane 0 by about three words. After its missed marker it pops five data words before the markers of
-  // the other lanes expire, and lane 0 fills its buffer meanwhile and loses a word. The rows stay those of the model,
-  // but how many words the other lanes lose and discard depends on how stale markers are dropped.
+  // Lane 3 trails lane 0 by about three words. After its missed marker the markers of the other lanes wait for six pops
+  // of lane 3, but lane 0 fills its buffer first, and the backlog flush drops them as lane 3 pops its fifth data word.
+  // Lane 0 loses words meanwhile. The rows stay those of the model, but how many words the other lanes lose and
+  // discard depends on how stale markers are dropped.
   task automatic marker_left_out();
     string label = "marker left out on lane 3";
     open_case(label);
@@ -1625,12 +1718,12 @@
             stop_lane_clock(WAITING_CASES[k][0], WAITING_CASES[k][1], STOP_WORDS[i], 0, 1, cfg);
 
     // Lane reset during the stop. From 17 words on, the lengths put the restarted lane's first word at either end of
-    // the span from four words before its marker to the marker, and one word outside each end.
+    // the span from five words before its marker to the marker, and one word outside each end.
     if (stops == "all" || stops == "reset")
       foreach (RESET_CASES[k])
         for (int p = 0; p < 2; p++)
           for (int words = 17; words <= 41; words++)
-            if ((RESET_CASES[k][2+p] + words) % 18 inside {13, 14, 0, 1}
+            if ((RESET_CASES[k][2+p] + words) % 18 inside {12, 13, 0, 1}
                 && stop_selected(RESET_CASES[k][0], RESET_CASES[k][2+p], words))
               reset_during_stop(RESET_CASES[k][0], RESET_CASES[k][1], RESET_CASES[k][2+p], words, p == 1, cfg);
 
