@@ -1036,6 +1036,10 @@
     return slot + (position - slot % 18 + 18) % 18;
   endfunction
 
+  // DISCARD after a marker left out on one lane: the four heads popped at the relock, and then every data word up to
+  // the next marker, one fewer in the lane that lost its marker
+  localparam int MARKER_CASE_DISCARD = 4 + 3 * 17 + 16;
+
   // Counters after a disturbance that relocks; a negative value is only required to be above zero.
   task automatic check_after_error(string what, int slot, int relock, int discard, int loss [4], int underrun);
     logic [31:0] data;
@@ -1115,11 +1119,12 @@
     record_lanes(cycle, LANE_UNKNOWN, 0);
     check_after_error("a lost word", slot, 1, -1, '{0, 1, 0, 0}, 0);
 
-    // the marker of lane 2 left out: the markers held by the other lanes expire, and all four lock on the next one
+    // The marker of lane 2 left out. The relock pops all four heads, and every lane then discards its words up to the
+    // next marker, where all four lock.
     slot = slot_ahead(0);
     lane_drop_slot[2] = slot;
     record_lanes(cycle, LANE_UNKNOWN, 0);
-    check_after_error("a marker left out on lane 2", slot, 1, -1, '{0, 0, 1, 0}, 0);
+    check_after_error("a marker left out on lane 2", slot, 1, MARKER_CASE_DISCARD, '{0, 0, 1, 0}, 0);
 
     // a marker on every lane in a row position, then the real markers one row early
     slot = slot_ahead(9);
@@ -1668,21 +1673,38 @@
     close_case(label, 0);
   endtask
 
-  // Lane 3 trails lane 0 by about three words. After its missed marker the markers of the other lanes wait for six pops
-  // of lane 3, but lane 0 fills its buffer first, and the backlog flush drops them as lane 3 pops its fifth data word.
-  // Lane 0 loses words meanwhile. The rows stay those of the model, but how many words the other lanes lose and
-  // discard depends on how stale markers are dropped.
+  // MARKER LEFT OUT
+
+  // Lane 3 trails lane 0 by over three words here. The relock at the marker position pops all four heads, three
+  // markers and the flagged first data word of lane 3, and the lanes align at the next marker. Markers kept at that
+  // relock would wait for the expiry on top of the lead, and lane 0 would drop words from a lead of about 0.75 words,
+  // so the case checks that its lead is well above that.
+  localparam real MARKER_CASE_LEAD = 2.0;                     // lane 0 on lane 3, in words
+
   task automatic marker_left_out();
     string label = "marker left out on lane 3";
+    int slot = slot_ahead(0);
+    real lead = (slot_edge(3, slot) - slot_edge(0, slot)) / lane_period[3];
+    $display("%s %s: lane 0 leads lane 3 by %0.2f words", window_name, label, lead);
+    if (lead < MARKER_CASE_LEAD)
+      error($sformatf("lead of %0.2f words with %s, the case needs %0.2f", lead, label, MARKER_CASE_LEAD));
+
     open_case(label);
-    lane_drop_slot[3] = slot_ahead(0);
+    lane_drop_slot[3] = slot;
     wait_relock(label, 1);
     window_mark[window_count-1] = cycle;
     follow_drain(label);
     close_case(label, 1);
+
+    // counters and the aligning period
     if (case_counts[1] != 0) error($sformatf("UNDERRUN %0d with %s, expected 0", case_counts[1], label));
-    if (case_counts[2] == 0 || case_counts[3] == 0 || case_counts[6] == 0)
-      error($sformatf("DISCARD, LOSS_0 and LOSS_3 must be above 0 with %s", label));
+    if (case_counts[2] != MARKER_CASE_DISCARD)
+      error($sformatf("DISCARD %0d with %s, expected %0d", case_counts[2], label, MARKER_CASE_DISCARD));
+    for (int lane = 0; lane < 4; lane++)
+      if (case_counts[3+lane] != 32'(lane == 3))
+        error($sformatf("LOSS_%0d %0d with %s, expected %0d", lane, case_counts[3+lane], label, lane == 3));
+    if (lane_kind[lane_count-1] != LANE_STREAM || lane_base[lane_count-1] != slot / 18 + 1)
+      error($sformatf("%s: aligned at marker period %0d, expected %0d", label, lane_base[lane_count-1], slot / 18 + 1));
   endtask
 
   task automatic run_lane_stop();
