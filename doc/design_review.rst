@@ -227,6 +227,13 @@ Changes to the architecture
        the segment's first symbol reaches them, so the model may assume a datapath that ran throughout.
      - ``test=workload`` and ``test=switch`` with a start right after the COMMIT that must load nothing, ``test=axi``
        with stop and start against the model
+   * - A5
+     - A marker waiting at a lane head expires after more than five pops of another lane, and a relock at the marker
+       position pops every head, from release 1.3.
+     - With expiry after four pops the lanes never aligned at a lead of five words, which the wander budget allows
+       (M1). Markers kept at a relock at the marker position would then wait on top of the lanes' lead. The review
+       of this change gave K1 to K12.
+     - ``test=lane_skew`` at a lead of five words, ``test=lane_stop`` with a marker left out
 
 
 Review of the changed plan
@@ -347,12 +354,10 @@ Weaknesses found later
        It failed at offsets 14 to 18 and 32 to 36 before the fix.
    * - W2
      - The plan claimed alignment tolerates about five words of skew (5.05 words in a lane-level simulation).
-     - A marker expires after four pops of another lane, so alignment holds only under five words. The testbench aligns
-       at the first marker with 4.94 words, misses it from 4.95, and at 5.0 words the lanes never align. The
-       requirement of three words holds. The wander budget reaches a lead of five words, which stays open as M1, and
-       the specification states the limit.
-     - ``test=lane_skew`` at the budgeted 4.5 words, after power-on, a lane reset and a relock. It was first written at
-       5.0 words, where it failed, and the 4.94 and 4.95 word probes were run by hand with ``+skew_words``.
+     - With expiry after four pops the testbench aligned at the first marker only up to 4.94 words. Since A5 a marker
+       expires after five pops, and the testbench aligns at the first marker up to 5.93 to 5.98 words (M1).
+     - ``test=lane_skew`` at 4.5 and 5.0 words, after power-on, a lane reset and a relock. The boundary probes were
+       run by hand with ``+skew_words``.
    * - W3
      - In test mode ``scan_en`` and each lane reset carried one input budget for every clock they reach, and the timer
        paired a lane clock's budget with ``clk_core`` registers. That gave 475 hold misses down to -225 ps in the first
@@ -484,10 +489,9 @@ words. It found no underrun, lost word or wrong row with START_FILL = 640 and si
        a lead of 5.0 words within the budget. The lanes never align while the wander stays there, and at 4.95 words
        the first marker is missed at some lane phases.
      - high
-     - Open. A marker expires after four pops of another lane, so alignment needs a lead under five words. Expiry
-       after more than five pops aligned every lead up to 5.95 words in the review's model and left 0.6 words of
-       buffer margin while a marker waits. The change is not in release 1.2, and the specification states the limit.
-     - ``test=lane_skew`` aligns at 4.5 words. No run covers 5.0 words.
+     - Fixed in release 1.3 (A5). A marker now expires after more than five pops of another lane.
+     - ``test=lane_skew`` at a lead of exactly five words, which fails with expiry after four pops (STATUS not aligned
+       after power-on).
    * - M2
      - The lanes start one word late, the drain waits four cycles for frame phase 0, and the lanes then move one word
        early. The plan's 1,099.4-bit peak and 13.4-cycle row wait were reached as 1,108 bits and 15 cycles, because
@@ -508,4 +512,110 @@ words. It found no underrun, lost word or wrong row with START_FILL = 640 and si
      - low
      - The specification states that the lane clocks and ``clk_core`` come from one board reference and the rates are
        exactly equal.
+     - document text
+
+
+Review of the marker expiry change
+----------------------------------
+
+The marker expiry change (A5) was reviewed twice from the requirements and the changed lane sections alone, each time
+through a cycle model of the lane buffers, head registers and alignment rules of the reviewer's own. The first review
+took expiry after five pops with the marker heads kept at every relock, and gave K1 to K5. Its K1 made the relock at
+the marker position pop every head, and the second review took the change with that rule and gave K6 to K12. The
+second review aligned every lead from 0 to 5.90 words at power-on and missed the first marker from 5.95 words, and it
+ran 1,500 staggered power-ups, 7,520 lane resets, 216 single lost words, 300 corrupted first markers and six runs of
+300,000 to 400,000 cycles of skew and wander without a lost word, wrong row or underrun. The severities are those
+that the reviews gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ref
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - Aligned lanes three words apart, and the PCS leaves out the latest lane's marker. The relock at the marker
+       position kept the other markers, which then waited for the expiry on top of the lead, so the earliest lane
+       filled and dropped words, and LOSS counted in a lane whose PCS lost nothing. With expiry after five pops this
+       began at a lead of 0.75 words, against 2.0 words with four.
+     - medium
+     - Fixed (A5). A relock at the marker position pops every head, markers included.
+     - ``test=lane_stop`` with a marker left out at a lead of 3.6 words and ``test=lane_errors`` with one left out
+       on lane 2, which check LOSS only in that lane and DISCARD exactly, and fail with the markers kept (LOSS in
+       lanes 0 and 1).
+   * - K2
+     - The plan said the lanes align for any lead under six words. The synchronizers take about 0.05 words off, and
+       beyond the limit the lanes never align.
+     - low
+     - The specification gives the testbench's figures and says that the lanes never align beyond them.
+     - ``test=lane_skew``, probes by hand with ``+skew_words``
+   * - K3
+     - The reset drain pops the markers that reach the other heads before the reset lane's first word, so after a
+       lane reset the lanes can align one marker period later than at the first marker after the reset.
+     - low
+     - The specification says the lanes align at the first marker that all four present once the reset drain has
+       ended.
+     - document text
+   * - K4
+     - A lane clock that stops while the lanes are aligned, without its lane reset, gives rows that join words of
+       different stream positions until a marker relocks the lanes (1 to 9 rows in the model).
+     - medium
+     - Open. The integration notes tell integrators to cover every stop with the lane's reset. A watchdog on each
+       lane's write pointer while aligned would catch the stop.
+     - ``test=lane_stop`` stops lane clocks while the lanes are aligned and checks the rows after the relock.
+   * - K5
+     - Each backlog flush drops one or two words in every lane that filled, because the write side sees the freed
+       entries two lane cycles late, so LOSS counts in running lanes while another lane's clock is stopped.
+     - low
+     - The specification states it.
+     - document text
+   * - K6
+     - Unaligned lanes, and the lane that a waiting marker depends on leaves out its own marker. That lane's sixth pop
+       comes up to seven word times after the waiting marker reached its head, and the waiting lane drops a word
+       (90 of 400 random cases in the model at leads up to five words). LOSS counts in a lane whose PCS lost nothing.
+     - medium
+     - Open. The dropped words would have been discarded anyway, and the lanes align at the next marker. The
+       specification states it. Expiry once a lane holds six words behind its own waiting marker would avoid it.
+     - No run.
+   * - K7
+     - A relock at a row position late in a marker period brings a marker out of a backlog with words behind it,
+       and while it waits for the expiry the lane drops words (LOSS 1 in a lane whose PCS lost nothing).
+     - low
+     - Open, like K6, and stated in the specification.
+     - No run.
+   * - K8
+     - Aligned lanes five words apart, and the latest lane loses two words in a row. The rows stall for two word
+       times, the earliest lane overflows from a lead of about 4.7 words, and the lanes relock a second time and lose
+       another marker period (20 of 72 cases at one set of leads).
+     - medium
+     - Open. The specification states it. A watchdog on each lane's write pointer while aligned, as for K4, would
+       relock at the stall.
+     - No run.
+   * - K9
+     - A data word equal to the marker (``40'hC3_5A_96_0F_E1``) at a row position relocks aligned lanes. With uniform
+       lane data that is about once an hour for each engine. Because marker heads are kept at a row position, the
+       lanes can then align on the false marker, and up to four wrong rows reached the drain in the model before the
+       next relock.
+     - high
+     - Open. The proposed fix takes no marker at a row position while aligned and relocks only on a loss flag or on a
+       data word at the marker position, keeping at a row-position relock only markers that carry the loss flag. It
+       changes how a lane clock stopped while aligned is caught, and it is not made in release 1.3.
+     - No run.
+   * - K10
+     - The plan did not say whether a marker that carries the loss flag completes alignment.
+     - low
+     - The specification says that it counts in LOSS and aligns like any other marker.
+     - document text
+   * - K11
+     - The plan did not say whether the backlog flush acts while the lanes are aligned.
+     - low
+     - The specification limits it to the unaligned state, as the RTL does.
+     - document text
+   * - K12
+     - The plan did not say in which cycle a relock is seen, and so which heads a relock at the marker position pops.
+     - low
+     - The specification says it is seen in a cycle in which all four lanes have a head word.
      - document text

@@ -177,14 +177,16 @@ the sampling needs. With ``scan_mode`` high the write side is cleared straight f
 Lanes
 -----
 
-A lane word is stored on a rising edge of ``lane_rclk_N`` when ``lane_valid_N`` is high, the write side is out of reset
-and the buffer is not full. Each lane holds nine words, eight in the lane clock and one in a head register on
-``clk_core``, and its write side sees the buffer full when eight words are waiting to move into the head register. A word
-that finds its head free is there from the third or fourth ``clk_core`` edge after the lane edge that stores it. Once
-the link is up ``lane_valid_N`` is high in every lane cycle. Each lane sends the alignment marker ``40'hC3_5A_96_0F_E1``
-as every 18th word and 17 data words between markers. Up to three words of skew between lanes, at unrelated lane phases,
-are absorbed with no lost or repeated word. Alignment after a reset or a relock tolerates about five words of skew,
-because a marker that waits at a lane head is dropped once another lane has popped more than four words past it.
+A lane word is stored on a rising edge of ``lane_rclk_N`` when ``lane_valid_N`` is high, the write side is out of
+reset and the buffer is not full. Each lane holds nine words, eight in the lane clock and one in a head register on
+``clk_core``, and its write side sees the buffer full when eight words are waiting to move into the head register. A
+word that finds its head free is there from the third or fourth ``clk_core`` edge after the lane edge that stores it.
+Once the link is up ``lane_valid_N`` is high in every lane cycle. Each lane sends the alignment marker
+``40'hC3_5A_96_0F_E1`` as every 18th word and 17 data words between markers. Up to three words of skew between lanes,
+at unrelated lane phases, are absorbed with no lost or repeated word. After a reset or a relock the lanes align at the
+first marker that all four present while the earliest lane leads the latest by up to 5.9 words, which covers the skew
+and one word of phase wander either way in each lane, because a marker that waits at a lane head is dropped only once
+another lane has popped more than five words past it.
 
 The data stream is the sequence of rows after the alignment markers, one word from each lane, where row bit 40L + i is
 bit i of lane L. Stream index 0 is bit 0 of the first row after the markers at which the lanes aligned. Markers are not
@@ -435,9 +437,10 @@ underrun cycle drains none. The testbench takes the frame phase of every cycle f
 position from SEG_BITPOS.
 
 DISCARD counts the words popped without being used: heads that are not markers while the lanes are unaligned, markers
-that waited too long or expired while a lane buffer was full, every head of a lane out of reset from another lane's read-side reset until that lane's first word after the reset, and the data heads
-dropped at a relock. Markers popped together to align are not counted, nor are the words that a lane or core reset
-clears from a lane buffer.
+that expired after more than five pops of another lane or in the flush that follows a lane buffer seen full, every
+head of a lane out of reset from another lane's read-side reset until that lane's first word after the reset, and the
+heads dropped at a relock (data heads at a row position, every head at the marker position). Markers popped together
+to align are not counted, nor are the words that a lane or core reset clears from a lane buffer.
 
 A write of any value to any counter address (0x0020, 0x0024, 0x0028, 0x0030 to 0x003C) clears all seven counters
 together and answers OKAY. Core reset also clears them. Every counter counts an event one ``clk_core`` cycle after it

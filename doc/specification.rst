@@ -207,7 +207,23 @@ With three words of skew and the two end lanes at opposite ends of their wander,
 by five words and holds six. Words are dropped only from a lead of 7 - D/14.53 = 6.59 words, so sustained traffic has a margin
 of 1.59 words. A third stage in the read-pointer synchronizer would cost one word of it. A lane-level simulation of the
 RTL gave an earliest-lane occupancy of 4 words at three words of skew and 6 words at 5.05 words, with the write side
-seeing the same counts. Alignment is the tighter limit (see Alignment).
+seeing the same counts.
+
+While the lanes are unaligned, the data words ahead of a marker are popped at one a cycle, so a lane whose marker
+waits at its head holds only the words sent after it. While the other lanes send every word, the marker waits at most
+until one of them pops its sixth word (see Alignment), less than six word times after the marker reached the head,
+and it is popped in the next cycle, inside the margin of D. The wait therefore counts like a lead. The lane holds at
+most ceil(6 + D/14.53) = 7 words, and a word is dropped only from 6.59 words, so a waiting marker leaves a margin of
+0.59 words. A relock at the marker position pops the markers too, because markers kept there would wait on top of the
+lanes' lead.
+
+The bound needs every word of the other lanes. When the lane that the marker waits for has left out its own marker,
+its sixth pop comes up to seven word times after the marker reached the head. A marker that comes out of a backlog
+after a relock at a row position late in a marker period also waits with words behind it. In both cases the waiting
+lane can fill and drop one or two words, which LOSS_N counts although that lane's PCS lost nothing. Those words would
+have been discarded anyway, and the lanes align at the next marker. While aligned, a lane whose words stop for two
+word times or more (two lost words in a row, or a stopped clock) holds the rows back, and the earliest lane can then
+overflow from a lead of about 4.7 words.
 
 A row that waits for a slot (see Lane reservoir) adds its wait to D in every lane. It waits only after the latest lane
 has moved m > 0.94 words early since the drain started, for at most m - 0.94 word times, and that move shortens every
@@ -222,13 +238,16 @@ One state machine in ``txdsp_lane_feed`` serves all four lanes and reads only th
 when it equals ``40'hC3_5A_96_0F_E1``.
 
 - While unaligned, every head word that is present and is not a marker is popped and counted in DISCARD. When all four
-  heads are markers, they are popped together, and the lanes are aligned at row 0.
-- While unaligned, a marker waiting at a head expires once any other lane has popped more than four words since the
+  heads are markers, they are popped together, and the lanes are aligned at row 0. A marker that carries the loss
+  flag counts in LOSS_N and aligns like any other.
+- While unaligned, a marker waiting at a head expires once any other lane has popped more than five words since the
   marker reached the head. It is then popped and counted in DISCARD, even in a cycle in which all four heads are
   markers. Without this, a lane that missed a marker (a lane reset, a stopped lane clock, a marker left out by the PCS)
   would lock one marker period away from the others.
-- From the cycle after the core sees any lane buffer full (eight words behind its head) until a cycle in which no lane
-  has a head word, every waiting marker expires at once.
+- While unaligned, from the cycle after the core sees any lane buffer full (eight words behind its head) until a cycle
+  in which no lane has a head word, every waiting marker expires at once. The write side sees the freed entries two
+  lane cycles late, so each such backlog flush drops one or two words in every lane that filled, and LOSS_N counts
+  them. While one lane clock is stopped the other lanes fill at every marker.
 - From the read-side reset of any lane, by a lane or core reset, until that lane's first word after the reset reaches
   its head, every present head is popped and counted, markers included, so that no lane waits at a marker that the
   reset lane will never show. A lane whose clock is stopped leaves write-side reset only after two edges of its own
@@ -237,17 +256,21 @@ when it equals ``40'hC3_5A_96_0F_E1``.
   row is appended (row bit 40L + i is bit i of lane L). After 17 rows, the four heads must be markers, and they are
   popped together.
 - A marker at a row position, a data word at the marker position, or a head that carries the loss flag counts a relock,
-  flushes the reservoir, stops draining and returns to the unaligned state. The data heads of that cycle are popped and
-  counted, and marker heads are kept. The cycle that detects it still drains.
+  flushes the reservoir, stops draining and returns to the unaligned state. It is seen in a cycle in which all four
+  lanes have a head word, at a row position only while a row slot is free. At a row position the data heads of that
+  cycle are popped and counted, and marker heads are kept, since a marker there is a lane's next marker arriving
+  early. At the marker position every head is popped and counted, because a lane without its marker there will not
+  show it. The cycle that detects it still drains.
 - A lane reset drops alignment and flushes the reservoir in the same way, without counting a relock. No head is popped
   in the cycle in which the core sees the reset.
 
-Alignment uses the first marker that all four lanes present. Because a marker expires after four pops of another lane,
-alignment holds only for a lead under five words. The budget reaches a lead of five words only while the two end lanes
-sit at opposite ends of their wander, and there the lanes do not align until the wander moves (M1 in the design
-review). The testbench aligns at the first
-marker with 4.94 words and misses it from 4.95 words, and at 5.0 words the lanes never align. With three words of skew
-no word is lost in a budgeted case.
+Alignment uses the first marker that all four lanes present once any reset drain has ended. While the earliest lane's
+marker waits, the latest lane pops the data words that it sends before its own marker, five of them at the budget's
+lead of five words, and the marker expires only at the sixth. The testbench aligns at the first marker up to a lead
+of 5.93 to 5.98 words, depending on the lane phases against ``clk_core`` (5.94 words at the phases of its five-word
+case), which leaves about 0.9 words over the budget. Beyond that the first marker expires, the lanes align one or more
+marker periods later, and from a lead of six words they never align. With three words of skew no word is lost in a
+budgeted case.
 
 
 Bit sources and shaper
@@ -848,10 +871,13 @@ the bench and measures the latency of each load.
        after a lane reset and after a relock, then four wander cases (``+wander`` picks one): lane clocks locked to
        ``clk_core``, the lanes one word early when the drain starts and drifting at 100 ppm to one word late, with row 3
        at the edges of the frame positions where a three-row start fill underruns, every output cycle against the model
-       and every counter at zero
+       and every counter at zero, and last the lanes held at a lead of exactly five words (the earliest lane one word
+       early and the latest one word late), aligned at the first marker at power-on, after a reset of each lane and
+       after a relock, with the marker period coded into the lane data and DISCARD checked exactly
    * - ``test=lane_stop``
      - 256 cases of a lane clock stopped without its reset (W6), other lanes stopped together, a lane reset while
-       another lane is stopped (W7) and a marker left out on the trailing lane, over stop lengths and lane phases at
+       another lane is stopped (W7) and a marker left out on the trailing lane at a lead of at least two words (LOSS
+       only in that lane, DISCARD exact, aligned at the next marker period), over stop lengths and lane phases at
        both edges of each failing window, with segments started at least every 40 cycles until the lanes drain again,
        every drain compared with the model and RELOCK checked exactly
    * - ``test=lane_errors``
@@ -918,3 +944,7 @@ Release 1.2 carries two more, each with its failing run. Every waiting marker no
 (``backlog_flush`` in ``txdsp_lane_feed`` and a full flag from each ``txdsp_lane_rx``), for W6 and W7 and the run
 ``test=lane_stop``. The lane reservoir starts at four rows and holds six (W8, A4), for the wander cases of
 ``test=lane_skew``.
+
+Release 1.3 carries two more. A marker waiting at a lane head expires at the sixth pop of another lane instead of the
+fifth (M1), for the five-word case of ``test=lane_skew``, and a relock at the marker position pops every head (K1),
+for the marker left out in ``test=lane_stop``.
