@@ -63,11 +63,13 @@ report_stage ${round}_before
 set before_setup [worst_slack -max]
 set before_hold [worst_slack -min]
 
-# A round acts only on a miss in its mode and corner, and then repairs to its margins. On a block
-# that meets timing the rounds pass the routed database on, and nothing is routed again. A copy
-# takes the time it is made, since Tcl gives it the source's, and make would then find it older
-# than the round's stamp and run the round again.
-if {$before_setup >= 0.0 && $before_hold >= 0.0} {
+# A round acts on a setup miss in its mode and corner, or on hold under 5 ps, and then repairs to
+# its margins. Flat timing of a top reads hold inside a block some 4 to 6 ps worse than the block
+# alone, and F12 came out at +0.7 ps. On a block that meets both the rounds pass the routed
+# database on, and nothing is routed again. A copy takes the time it is made, since Tcl gives it
+# the source's, and make would then find it older than the round's stamp and run the round again.
+set hold_guard 5.0
+if {$before_setup >= 0.0 && $before_hold >= $hold_guard} {
   file copy -force $source_db $target_db
   file mtime $target_db [clock seconds]
   puts [format "eco: %s met, setup %.1f ps, hold %.1f ps, nothing repaired" $round $before_setup $before_hold]

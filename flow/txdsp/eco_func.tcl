@@ -8,5 +8,5 @@ if {$corner eq "slow"} {
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 set_false_path -from $scan_enable
-repair_timing -hold -hold_margin 3.0 -max_buffer_percent 10
+repair_timing -hold -hold_margin 5.0 -max_buffer_percent 10
 set_case_analysis 0 $scan_enable
