@@ -8,12 +8,11 @@ ten SRAM macros. Lanes enter on the west edge, merge samples leave on the east e
 ports, registers and their timing at the ports are given in the TXDSP ports and registers document, and the
 architecture in the TXDSP specification.
 
-The block is release 1.2. Its RTL is release 1.1's with the W6/W7 marker flush and the six-row lane reservoir (W8),
-both added in 4508e2f. Run F9 built it with ``make signoff``, and every own check of ``make signoff`` passed. Its
-sign-off run SO18 passed every check but ``record``, whose stored figures were release 1.1's. The release run of
-release 1.2, F10 at commit d8b9c53 from a clean checkout on F9's build, recorded the new figures, and its sign-off run
-SO19 ended in SIGNOFF PASS with the same figures and every own check passing (``runs/r13_release12.rst``). The block
-is signed off. Every figure below names the run that made it. The items that stay open are listed at the end.
+The block is release 1.3. Its RTL is release 1.2's with the marker expiry after five pops and the relock at the
+marker position that pops every head (M1 and K1 of the design review), both in fb3088c. Run F12 built it with ``make
+signoff`` from synthesis, and run F13 ran the ECO stage again on F12's routed block with the hold guard of 45e7ec8.
+F13's sign-off run SO21 ended in SIGNOFF PASS with every own check passing (``runs/r14_release13.rst``). The block is
+signed off. Every figure below names the run that made it. The items that stay open are listed at the end.
 
 
 Pin map
@@ -21,7 +20,7 @@ Pin map
 
 Pins sit on the die boundary, on M4 on the west and east edges and on M5 on the north and south edges. Each pin is
 0.096 x 0.024 um, placed on a 0.048 um grid. Positions below are pin centers in um from the die's lower left
-corner, read from the final DEF of run F9. The floorplan spreads each group evenly over its stretch of edge.
+corner, read from the final DEF of run F13. The floorplan spreads each group evenly over its stretch of edge.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +63,7 @@ of the east edge. ``lane_rclk_N`` sits in the middle of its own lane's data pins
 
 The block routes signals on M1 to M7 and builds its grid up to M7. M8 and M9 carry a mesh that stands for the chip grid
 over the block. The supply pins are the M9 straps of that mesh, 1.6 um wide on a 5.4 um pitch per net and running
-north to south (F9):
+north to south (F13):
 
 - ``VDD`` at x = 7.86 + 5.4k for k = 0 to 27 (7.86 to 153.66), from y = 2.151 to 129.609,
 - ``VSS`` at x = 5.16 + 5.4k for k = 0 to 27 (5.16 to 150.96), from y = 2.151 to 130.160, 2.7 um west of each
@@ -78,7 +77,7 @@ Clocks
 count from the mean clock arrival at the block's registers, not from the pin, so the top must balance its tree so that
 the merge unit's registers and the AXI master's registers are clocked at that mean arrival. In other words the top
 delivers ``clk_core`` to the block pin earlier than to those registers, by the block's insertion. The ``clk_cfg`` mean
-lies within 40 ps of the ``clk_core`` mean, and the registers behind the merge ports and ``cfg_phase`` lie within 30 ps
+lies within 40 ps of the ``clk_core`` mean, and the registers behind the merge ports and ``cfg_phase`` lie within 32 ps
 of it.
 
 ``clk_cfg`` is made inside the block and never reaches a port. It is ``clk_core`` passed by a clock gate on every second
@@ -99,35 +98,35 @@ to each other, and the block crosses them itself.
      - value
      - run
    * - ``clk_core`` register arrival, mean (min to max)
-     - 329.8 ps (314.9 to 355.0 ps), 6013 registers
-     - F9
+     - 344.1 ps (322.5 to 376.1 ps), 6013 registers
+     - F13
    * - ``clk_core`` register spread
-     - 40.0 ps
-     - F9
+     - 53.6 ps
+     - F13
    * - ``clk_core`` latest clock pin and spread with ``clk_cfg`` and the macros, targets 420 ps and 80 ps
-     - 355.0 ps and 46.9 ps
-     - F9 (``make check-clocks``)
+     - 376.1 ps and 53.6 ps
+     - F13 (``make check-clocks``)
    * - ``clk_core`` register arrival, mean, as sign-off measures it
-     - 308.3 ps at SS, 228.3 ps at TT, 182.6 ps at FF
-     - SO18
+     - 321.7 ps at SS, 238.0 ps at TT, 190.3 ps at FF
+     - SO21
    * - ``clk_core`` port registers, largest offset from the mean (limit 47.1 ps)
-     - 22.7 ps at SS, 17.1 ps at TT, 14.4 ps at FF
-     - SO18
+     - 31.0 ps at SS, 26.7 ps at TT, 24.7 ps at FF
+     - SO21
    * - ``clk_cfg`` register arrival, mean
-     - 323.6 ps (flow), 302.2 ps (sign-off)
-     - F9, SO18
+     - 343.9 ps (flow), 321.3 ps (sign-off)
+     - F13, SO21
    * - ``clk_cfg`` mean against ``clk_core`` mean, limit 40 ps
-     - -6.1 ps at SS, -3.8 ps at FF
-     - F9 (``make check-clocks``)
+     - -0.2 ps at SS, +0.7 ps at FF
+     - F13 (``make check-clocks``)
    * - lane clock register arrival, mean, lanes 0 to 3
-     - 146.1, 148.9, 153.0 and 155.2 ps
-     - F9
+     - 147.0, 147.9, 152.6 and 157.0 ps
+     - F13
    * - lane clock register arrival, latest and spread, targets 350 ps and 80 ps
-     - 161.1 ps and 29.6 ps (lane 3)
-     - F9
+     - 161.6 ps and 29.1 ps (lane 3)
+     - F13
    * - lane clock register arrival, mean, as sign-off measures it
-     - 134.9, 137.6, 141.4 and 143.6 ps
-     - SO18
+     - 135.8, 136.6, 141.1 and 145.3 ps
+     - SO21
 
 The flow's figures come from its final clock report with its own extraction, and the sign-off figures from signoff's
 ``clocks`` check, which extracts again per corner. The two differ by 10 to 25 ps. Each macro clock pin has a buffer of
@@ -183,7 +182,7 @@ input or output delay of the ``func`` constraints, the inside part is the rest o
 
 The merge unit receives ``merge_valid`` and ``merge_sample`` straight from register 17, which stands beside the east
 pins. The constraints require them to settle within 329.4 ps of the block's mean ``clk_core`` arrival at SS, with 5%
-OCV and 28 ps of setup uncertainty counted inside the block, and setup passes at SS in SO18. The merge unit
+OCV and 28 ps of setup uncertainty counted inside the block, and setup passes at SS in SO21. The merge unit
 therefore has 611.8 ps for the wire and its own setup. The outputs do not change before the mean arrival, so the merge
 unit's hold margin must come from its own side. ``merge_sample`` is zero whenever ``merge_valid`` is low.
 ``merge_seg_start`` must arrive at the pin within 611.8 ps of the same mean arrival, and it is captured by register 1
@@ -202,7 +201,7 @@ Test mode
 ``clk_core``, it stops the divider from being reset, and it makes every reset come straight from its port, with the
 lane write sides cleared directly by ``lane_rst_n_N``. ``scan_en`` is the shift enable of all 12 chains and the test
 enable of every clock gate but the ``clk_cfg`` gate. Every clock shifts at 5 ns from its own port. The flops with an
-asynchronous reset (reset synchronizers, lane pointers and the lane lock state, 164 flops in F9) are in no chain.
+asynchronous reset (reset synchronizers, lane pointers and the lane lock state, 164 flops in F13) are in no chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -215,19 +214,19 @@ asynchronous reset (reset synchronizers, lane pointers and the lane lock state, 
    * - 0 to 3
      - ``lane_rclk_0`` to ``lane_rclk_3``, one each
      - 338
-     - F9
+     - F13
    * - 4, 6, 8, 9, 11
      - ``clk_core`` and ``clk_cfg``
      - 803
-     - F9
+     - F13
    * - 5, 7, 10
      - ``clk_core`` and ``clk_cfg``
      - 804
-     - F9
+     - F13
 
-The chain lengths were traced through the scan inputs of the final netlist of F9, 7779 flops in all, and ``make
+The chain lengths were traced through the scan inputs of the final netlist of F13, 7779 flops in all, and ``make
 check-scan`` shifted every chain intact on that netlist. The longest chain takes 804 shift cycles, 4.02 us per load at
-5 ns. Test-mode timing passes at every corner in SO18: setup +356.9 ps at SS, hold +4.3 ps at FF and removal +12.2 ps
+5 ns. Test-mode timing passes at every corner in SO21: setup +151.4 ps at SS, hold +5.1 ps at FF and removal +12.6 ps
 at FF, the worst of the three corners.
 
 
@@ -330,7 +329,7 @@ sign-off configuration (mode ``func``) were written by the flow from the floorpl
   8 um south of the group's center.
 - Each bump is moved across onto the nearest M9 strap of its own net, as the bump map would be drawn, and fed at the
   center and both edges of a 16 um pad along each strap under the pad. The M8 and M9 straps stand at a 5.4 um pitch,
-  so a pad covers three straps of its net, which gives 11 bumps and 99 feed points per net (run SO18).
+  so a pad covers three straps of its net, which gives 11 bumps and 99 feed points per net (run SO21).
 
 .. list-table:: Bump centers as fed in sign-off (um)
    :header-rows: 1
@@ -354,17 +353,17 @@ sign-off configuration (mode ``func``) were written by the flow from the floorpl
      - value
      - run
    * - power at TT, ``test=workload``, mode ``func``
-     - 56.2 mW (about 1.80 W for 32 engines)
-     - SO18
+     - 56.3 mW (about 1.80 W for 32 engines)
+     - SO21
    * - of which macro power
      - 39.0 mW
-     - SO18
+     - SO21
    * - static drop on ``VDD``, limit 3%
      - 1.81% (12.7 mV), at predistorter table 3
-     - SO18
+     - SO21
    * - static drop on ``VSS``, limit 3%
-     - 1.77% (12.4 mV), at predistorter table 4
-     - SO18
+     - 1.78% (12.4 mV), at predistorter table 4
+     - SO21
 
 The drop is counted from the bumps, so the block takes about 60% of the 3% and leaves about 1.2% to the chip grid
 above the bumps, on both rails. With an earlier 21.6 um pitch of M8 and M9 the predistorter column read 4.70% on
@@ -380,10 +379,10 @@ is an estimate:
 
 - Setup and hold at SS and FF. The macros carry 10% OCV instead of 5%, 240 ps clock to output and 55 ps setup, and
   their inputs need about 50 ps of hold.
-- The clock figures with the macros counted, such as the 355.0 ps latest ``clk_core`` pin and the 46.9 ps spread of F9.
+- The clock figures with the macros counted, such as the 376.1 ps latest ``clk_core`` pin and the 53.6 ps spread of F13.
 - Power. The Liberty views give each macro about 3.0 mW at TT whatever its size, 30.0 mW for the ten, and the sign-off
   macro power table adds 3.0, 1.2 and 0.6 mW per macro, 9.0 mW in all. The two together make the 39.0 mW of macro
-  power in run SO18.
+  power in run SO21.
 - The static drop, which rests on that macro power.
 
 The specification's grid derivation uses the 24.0 mW that the Liberty views give the eight predistorter macros at TT.
@@ -418,10 +417,11 @@ loads one mode at one corner, so that no fast view carries the slow corner's clo
      - timing models for ``func`` at SS, TT and FF and ``shift`` at SS and FF, each with an early file for
        ``read_liberty -min``, written without a driving cell on the clock ports
 
-The models were compared with the flat block's timing at the same corner (``make check-model``, run V5 on the
-release run's database), and every mode and corner passed. The merge port arcs and the AXI outputs agree within 4.1 ps
-at every corner. The AXI inputs read up to 28.0 ps pessimistic for hold and 19.7 ps for setup at SS, where the flat
-block reads their hold at +31.9 ps and the model at +3.9 ps (at FF +11.0 and -5.8 ps), because the flat block credits them the clock path they share with the
+The models were compared with the flat block's timing at the same corner (``make check-model``, run V6 on F13's
+database). ``func`` and ``shift`` pass at TT and FF and fail at SS, where the AXI inputs read 29.2 ps pessimistic for
+hold against the 28 ps that the check allows. The merge port arcs and the AXI outputs agree within 3.3 ps at every
+corner. The AXI inputs read up to 29.2 ps pessimistic for hold and 22.7 ps for setup at SS, where the flat block reads
+their hold at +32.9 ps and the model at +3.7 ps (at FF +11.3 and -6.3 ps), because the flat block credits them the clock path they share with the
 ``clk_cfg`` gate, which a register outside the block does not share. The models relate the AXI arcs to ``clk_core``,
 since the timer cannot write arcs against a clock generated inside the block, so the top must time them against its
 own ``clk_cfg`` edge. The reset ports have no arcs in the models. The models rest on the typical-only SRAM views like
@@ -431,17 +431,24 @@ every other figure.
 Open items
 ----------
 
-These are the open items after the release run's sign-off run SO19, which ended in SIGNOFF PASS.
+These are the open items after sign-off run SO21, which ended in SIGNOFF PASS.
 
-- The timing models read the AXI input hold 28.0 ps pessimistic at SS, exactly the 28 ps that ``make check-model``
-  allows (V5), and a top that times the block by its model reads those inputs' hold at -5.8 ps at FF where the flat
-  block has +11.0 ps. Flat timing of the top with the block's netlist and SPEF does not carry that pessimism.
-- Hold at FF (+4.3 ps) and setup in ``func`` at SS (+5.8 ps) are met with little to spare (SO18, SO19).
-- Alignment needs a lead under five words, because a marker expires after four pops of another lane (M1 of the design
-  review). The lane budget reaches a lead of five words only with the two end lanes at opposite ends of their wander,
-  and there the lanes do not align until the wander moves. No run covers a lead of 5.0 words.
-- In F9 the ECO stage repaired setup in ``func`` at SS and hold in ``func`` at FF. Its route stage routed the 54 nets
-  that the repairs left without wires and 17 held nets over changed cells, and kept every other wire. The rounds are
-  not repeated on that routed result, which sign-off alone judges.
-- Four mutants survive in SO19, and none changes an output that the specification fixes (its Verification
+- A lane data word equal to the alignment marker at a row position relocks aligned lanes (K9 of the design review,
+  high). With uniform lane data that is about once an hour for each engine, and in the review's model the lanes could
+  then align on the false marker and drain up to four wrong rows before the next relock. Lane data that never contains
+  the marker pattern avoids it.
+- A lane clock that stops while the lanes are aligned, or two lane words lost in a row, is caught only at the next
+  marker (K4 and K8). Cover every stop with the lane's reset, as set out under Reset sequencing.
+- After a missed marker a waiting lane can drop words that would be discarded anyway, and LOSS then counts in a lane
+  whose PCS lost nothing (K6 and K7). Read LOSS together with RELOCK when a marker goes missing.
+- The timing models read the AXI input hold 29.2 ps pessimistic at SS, 1.2 ps over the 28 ps that ``make
+  check-model`` allows, so that check fails at SS in both modes (V6). A top that times the block by its model reads
+  those inputs' hold at -6.3 ps at FF where the flat block has +11.3 ps. Flat timing of the top with the block's
+  netlist and SPEF does not carry that pessimism.
+- Setup in ``func`` at SS (+3.1 ps) is met with little to spare (SO21). Hold at FF is +5.1 ps, the margin that the
+  ECO stage keeps for flat timing at the top.
+- In F13 the ECO stage repaired hold at FF in both modes with 6 buffers. Its route stage routed the 10 nets that the
+  repairs left without wires and 7 held nets over changed cells, and kept every other wire. The rounds are not
+  repeated on that routed result, which sign-off alone judges.
+- Four mutants survive in SO21, and none changes an output that the specification fixes (its Verification
   section).

@@ -600,6 +600,55 @@ that rest on the fakeram models are estimates.
      -
      -
      - ``bash .ci/run`` passed (7.9 minutes, alone on the machine)
+   * - F11
+     - 5c27da1
+     - make signoff at 5c27da1 (marker expiry after five pops) on a copy of F10's build, stopped in detailed routing
+     - -0.8
+     - -1.6
+     - +8.2
+     - 0
+     - stopped in the detailed router's first pass, when the review of the change found K1
+     - figures at global route; superseded by F12
+   * - F12, SO20
+     - fb3088c
+     - make signoff with the RTL and flow of fb3088c (relock at the marker position pops every head) on a copy of F11's
+       build, --record; every stage from synthesis ran
+     - +3.1
+     - 0
+     - +0.7
+     - 0
+     - 0 router violations in 35 minutes (20.6 GB peak); the ECO rounds met their triggers and repaired nothing
+     - SIGNOFF FAIL on ``bench``, ``coverage``, ``mutants`` and ``gatesim`` alone, whose bench was fb3088c's: its
+       ``test=lane_stop`` still required LOSS in a lane that now loses nothing; every layout check and every own check
+       passes; 85 minutes in all
+   * - P17
+     - fb3088c
+     - placement, fresh clone of adfad3d, empty HOME, new build folder removed at the end
+     -
+     -
+     -
+     -
+     -
+     - ``bash .ci/run`` passed (10.2 minutes, beside F12)
+   * - F13, SO21
+     - fb3088c
+     - make signoff at 45e7ec8 (ECO rounds act on hold under 5 ps) on a copy of F12's build, --record
+     - +3.1
+     - 0
+     - +5.1
+     - 0
+     - ECO route 17 nets, 0 markers in 1.5 minutes
+     - SIGNOFF PASS, 28 checks pass, figures recorded; every own check passes
+   * - V6
+     - fb3088c
+     - make views and make check-model at 45e7ec8 on F13's build
+     -
+     -
+     -
+     -
+     -
+     - views written; model check passes at TT and FF and fails at SS in both modes, the AXI input hold 29.2 ps
+       pessimistic against the 28 ps allowed
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
 P7 to E1 ran the flow of 302e076 with the fill stage and the test-mode constraints of db4e7e3 (the routed stages
@@ -630,6 +679,8 @@ Records of the runs that decided something:
   the ECO route that keeps every other wire (E7 to E9, SO16).
 - ``r13_release12.rst``: release 1.2, the reservoir repair (W8) and its bench cases, the count after synthesis, the
   full run F8 and the ECO stage's failures there, F9 (SO18), and the release run.
+- ``r14_release13.rst``: release 1.3, the marker expiry and the relock at the marker position (M1, K1) with their
+  bench cases, the runs F11 to F13 (SO20, SO21) and the hold guard of the ECO stage.
 
 ``txdsp_place.png`` is drawn by ``flow/lib/layout_image.py`` from a placed DEF of the P rows at 700 pixels, and
-``txdsp_route.png`` from the final DEF of F9, without the fill cells.
+``txdsp_route.png`` from the final DEF of F13, without the fill cells.

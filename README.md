@@ -7,43 +7,43 @@ through interpolated tables, and hands two 8-bit samples per dimension per cycle
 as one level, `txdsp`, in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with ten SRAM macros and the modes `func` and
 `shift`. The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Final block of release 1.2 (run F9), fill cells not drawn](runs/txdsp_route.png)
+![Final block of release 1.3 (run F13), fill cells not drawn](runs/txdsp_route.png)
 
-The block is **signed off** and released as release 1.2, commit d8b9c530627070da95a31547980cc79ed1fc6da6 (tag
-`v1.2`). Its release run F10, `make signoff THREADS=8 SIGNOFF_FLAGS="-j 8 --record"` in a fresh clone of that commit
-on a copy of run F9's build folder, ended in SIGNOFF PASS (sign-off run SO19) with every check of `signoff run` passed
-or not applicable in both modes at SS, TT and FF, every own check of `make signoff` passing, and `signoff/pending`
-empty. `signoff run --release` on the same build ended in SIGNOFF PASS with 29 passed (R4). No stage of the flow ran again there.
-The commits after the release add the release run's records and figures to `runs/`, this README, the integration
-notes and the design review, and change no RTL, bench, constraint or flow file.
+The block is **signed off** at release 1.3. Run F13, `make signoff THREADS=8 SIGNOFF_FLAGS="-j 8 --record"` at 45e7ec8
+on a copy of run F12's build folder, ended in SIGNOFF PASS (sign-off run SO21) with every check of `signoff run`
+passed or not applicable in both modes at SS, TT and FF, every own check of `make signoff` passing, and
+`signoff/pending` empty. F12 built every stage from synthesis with the same RTL, and F13 ran its ECO stage again with
+the hold guard of 45e7ec8. The release commit adds only documents and run records to 45e7ec8, and its release run (a
+fresh clone on a copy of F13's build) is recorded in `runs/runs.rst`. The hand-off views' `make check-model` fails at
+SS by 1.2 ps (see Open).
 
 ## Targets and results
 
-Figures from sign-off run SO18 on the final database of run F9, which the release run F10 (SO19) repeated figure for
-figure, unless the row names another source (records in `runs/`). Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
+Figures from sign-off run SO21 on the final database of run F13, unless the row names another source (records in
+`runs/`). Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, both modes, SS with 5% OCV | slack >= 0 at 0.941 ns | +5.8 ps in `func`, +356.9 ps in `shift` | signoff SO18 |
-| hold, both modes, SS, TT and FF | slack >= 0 | +4.3 ps at FF, +10.3 ps at TT, +17.7 ps at SS, in both modes | signoff SO18 |
-| removal, both modes | slack >= 0 | `func` +28.6 ps (FF); `shift` +18.8 ps SS, +14.6 ps TT, +12.2 ps FF | signoff SO18 |
-| signal slew | Liberty limits, 320 ps | 247.0 ps at SS, 244.8 ps at TT, 254.4 ps at FF | signoff SO18 |
-| `clk_core` skew and insertion, with `clk_cfg` and the macros | 80 ps, 420 ps | 46.9 ps and 355.0 ps at SS | `make check-clocks`, F9 |
-| `clk_cfg` leaf mean against `clk_core` | within 40 ps in both modes | -6.1 ps at SS, -3.8 ps at FF, in `func` and `shift` | `make check-clocks`, F9 |
-| lane clock skew and insertion | 80 ps, 350 ps | 29.6 ps and 161.1 ps, worst lane | `make check-clocks`, F9 |
-| clock pin slew at TT | 60 ps | 41.5 ps | signoff SO18 |
-| port register skew, `clk_core` in `func` | 47.1 ps | 22.7 ps at SS | signoff SO18 |
-| Gray pointer buses | 200 ps spread, 600 ps launch to first synchronizer | 14.2 ps and 106.4 ps, worst bus | `make check-gray`, F9 |
-| clock trunk on M5 to M7 | the trunk | 93.1% of the trunk wire | `scripts/report_clock_layers.py`, F9 |
+| setup, both modes, SS with 5% OCV | slack >= 0 at 0.941 ns | +3.1 ps in `func`, +151.4 ps in `shift` | signoff SO21 |
+| hold, both modes, SS, TT and FF | slack >= 0 | +5.1 ps at FF, +11.9 ps at TT, +18.2 ps at SS, in both modes | signoff SO21 |
+| removal, both modes | slack >= 0 | `func` +23.9 ps (FF); `shift` +20.8 ps SS, +17.9 ps TT, +12.6 ps FF | signoff SO21 |
+| signal slew | Liberty limits, 320 ps | 243.3 ps at SS, 232.1 ps at TT, 243.2 ps at FF | signoff SO21 |
+| `clk_core` skew and insertion, with `clk_cfg` and the macros | 80 ps, 420 ps | 53.6 ps and 376.1 ps at SS | `make check-clocks`, F13 |
+| `clk_cfg` leaf mean against `clk_core` | within 40 ps in both modes | -0.2 ps at SS, +0.7 ps at FF, in `func` and `shift` | `make check-clocks`, F13 |
+| lane clock skew and insertion | 80 ps, 350 ps | 29.1 ps and 161.6 ps, worst lane | `make check-clocks`, F13 |
+| clock pin slew at TT | 60 ps | 50.2 ps | signoff SO21 |
+| port register skew, `clk_core` in `func` | 47.1 ps | 31.0 ps at SS | signoff SO21 |
+| Gray pointer buses | 200 ps spread, 600 ps launch to first synchronizer | 10.0 ps and 107.2 ps, worst bus | `make check-gray`, F13 |
+| clock trunk on M5 to M7 | the trunk | 92.7% of the trunk wire | `scripts/report_clock_layers.py`, F13 |
 | segment start to first sample | 17 cycles, fixed | 17 for every segment | signoff bench |
 | throughput | one word per cycle | 1000 words per thousand cycles | signoff bench |
-| lane skew and wander | three words, no lost or repeated word | no loss at three words with four unrelated lane phases; aligned at 4.5 words; no underrun over a common drift of two words | `test=lanes`, `test=lane_skew` |
-| SLVT share | at most 32% of cells | 0.6% | `make check-vt`, F9 |
-| static IR drop | 3% per rail | 1.81% on VDD, 1.78% on VSS, worst at the predistorter macros | signoff SO18 |
-| die area | 20,720 um2 (outline at RTL freeze) | 20,719 um2 | signoff SO18 |
-| routing | no overflow, no violation | 0 router violations, signoff `routing`, `drc` and `lvs` pass | F9, SO18 |
-| size | about 53,000 cells | 55,585 cells at synthesis (51,298 logic cells), 5% over the plan; 60,181 placed | signoff SO18, F9 |
-| power at TT | | 56.2 mW on the workload | signoff SO18 |
+| lane skew and wander | three words, no lost or repeated word | no loss at three words with four unrelated lane phases; aligned at the first marker at a lead of exactly five words; no underrun over a common drift of two words | `test=lanes`, `test=lane_skew` |
+| SLVT share | at most 32% of cells | 0.5% | `make check-vt`, F13 |
+| static IR drop | 3% per rail | 1.81% on VDD, 1.78% on VSS, worst at the predistorter macros | signoff SO21 |
+| die area | 20,720 um2 (outline at RTL freeze) | 20,719 um2 | signoff SO21 |
+| routing | no overflow, no violation | 0 router violations, signoff `routing`, `drc` and `lvs` pass | F12, F13, SO21 |
+| size | about 53,000 cells | 55,585 cells at synthesis (51,314 logic cells), 5% over the plan; 60,560 placed | signoff SO21 |
+| power at TT | | 56.3 mW on the workload | signoff SO21 |
 
 ## Closed and open
 
@@ -51,7 +51,11 @@ Closed:
 
 - full RTL at size, the reference model and the self-checking bench with 12 runs; signoff's `lock`, `design`,
   `bench`, `coverage` (lines 100%, branches 99.1%), `mutants`, `gatesim` (synthesized and final netlists), `equiv` and
-  `rtl` pass (SO19, with the release bench).
+  `rtl` pass (SO21).
+- M1 and K1 of the design review: the lanes align at the first marker at a lead of exactly five words, and a marker
+  left out by the PCS while the lanes are aligned costs no word in the other lanes. The run for M1 (`test=lane_skew`)
+  fails on release 1.2's RTL, and those for K1 (`test=lane_stop`, `test=lane_errors`) fail on the new expiry alone
+  (5c27da1). All pass now.
 - W6, W7 and W8 of the design review, each with a bench run that fails on release 1.1's RTL and passes now
   (`test=lane_stop`, the wander cases of `test=lane_skew`), and the check that every drain starts where the
   specification puts it.
@@ -60,47 +64,63 @@ Closed:
   again at global route, detailed routing with no violation, the ECO stage, fill, GDS, on the outline frozen at RTL
   freeze. signoff's `structure`, `placement`, `macros`, `grid`, `routing`, `power`, `ir`, `crossings`, `drc`, `lvs`,
   `corners`, `parasitics`, `electrical`, `sdc`, `constrained`, `exceptions`, `clocks`, `slack` and `goals` pass
-  (SO18, SO19).
+  (SO21).
 - the project's own checks: `check-floorplan`, `check-sdc`, `check-xprop`, `check-scan` (all 12 chains, 7,779 flops,
-  on the final netlist), `check-vt`, `check-clocks` and `check-gray` pass on F9 and F10; each was seen failing on a bad input.
-- the ECO stage in `make signoff`: four rounds, each in one mode at one corner, repair only a miss of their own, and
-  the route stage routes only the nets they changed, the held nets over new, resized or moved cells and the held
-  nets named in a marker, and keeps every other wire. On F9 the rounds repaired a 14.4 ps setup miss in `func` at SS
-  and a 2.5 ps hold miss at FF with 6 hold buffers, and the route stage routed 71 nets in 3.7 minutes with no marker.
-- the hand-off views by `make views` (LEF, netlists, SPEF, stand-alone SDC per mode and corner, Liberty models), with
-  the models compared to the flat block by `make check-model` in both modes at every corner (V5 on the release
-  build).
+  on the final netlist), `check-vt`, `check-clocks` and `check-gray` pass on F12 and F13; each was seen failing on a
+  bad input.
+- the ECO stage in `make signoff`: four rounds, each in one mode at one corner, repair a setup miss of their own or
+  hold under 5 ps, and the route stage routes only the nets they changed, the held nets over new, resized or moved
+  cells and the held nets named in a marker, and keeps every other wire. On F13 the rounds raised hold at FF from
+  +0.7 ps to +5.1 ps with 6 hold buffers, and the route stage routed 17 nets in 1.5 minutes with no marker.
+- the hand-off views by `make views` (LEF, netlists, SPEF, stand-alone SDC per mode and corner, Liberty models),
+  written from F13's database (V6).
 - the design review's findings with their covering runs in `doc/design_review.rst`, and the integration notes in
   `doc/integration.rst`.
 
 Open:
 
-- M1 of the design review: alignment needs a lead under five words, and the wander budget reaches five words when
-  the two end lanes sit at opposite ends of their wander. The lanes then do not align until the wander moves.
-- hold at FF stands at +4.3 ps and setup in `func` at SS at +5.8 ps (SO18): met, with little to spare. The ECO rounds
-  time the nets they touch with estimated parasitics, which on F8 were 8.9 ps optimistic, and are not repeated on the
-  routed result.
-- the timing models read the AXI input hold 28.0 ps pessimistic at SS, exactly the 28 ps that `make check-model`
-  allows (V5), because the flat block credits those inputs the clock path that they share with the `clk_cfg` gate.
+- K9 of the design review, high: a lane data word equal to the alignment marker at a row position relocks aligned
+  lanes, about once an hour for each engine with uniform lane data, and the lanes can then align on the false marker
+  and drain up to four wrong rows before the next relock (in the review's model). The proposed fix is not made.
+- K4 and K8, medium: a lane clock that stops while the lanes are aligned, or two words lost in a row, is caught only
+  at the next marker. The integration notes tell integrators to cover every stop with the lane's reset. K6 and K7:
+  a waiting lane can drop words that would be discarded anyway after a missed marker, and LOSS then counts in a lane
+  whose PCS lost nothing.
+- setup in `func` at SS stands at +3.1 ps (SO21), met with little to spare. The ECO rounds act on a setup miss only.
+- `make check-model` fails at SS in both modes (V6): the timing models read the AXI input hold 29.2 ps pessimistic,
+  1.2 ps over the 28 ps it allows, because the flat block credits those inputs the clock path that they share with
+  the `clk_cfg` gate. It passes at TT and FF. On release 1.2 the same figure was 28.0 ps (V5).
 - four mutants survive that change no output the specification fixes.
 - no bench run moves the lanes from late to early after a drain starts, where rows wait for a reservoir slot, or
-  moves the end lanes apart; the specification derives both.
+  moves the end lanes apart; the specification derives both. No run covers K6 to K9.
+
+## Release 1.3
+
+Release 1.3 fixes M1, where lanes with a lead of exactly five words, within the lane budget, never aligned. A marker
+waiting at a lane head now expires after more than five pops of another lane instead of four, and a relock at the
+marker position pops every head (K1), since markers kept there would now wait long enough on top of the lanes' lead to
+overflow the earliest lane. The change costs 16 logic cells at synthesis (55,595 instances, 10,152.2 um2 with the
+macros). A change this small would suit a functional ECO on release 1.2's routed block, but the project has no
+functional ECO flow, and a new run of the unchanged flow from synthesis took 85 minutes on this machine. The block was
+therefore placed and routed again (F12), and the ECO stage, with a hold guard added, ran again on that routed block
+(F13). The run records are in `runs/r14_release13.rst`.
 
 ## Release 1.2
 
-Release 1.2 is commit d8b9c530627070da95a31547980cc79ed1fc6da6, tagged `v1.2`, and it is **signed off** (SO19 in
-the release run F10, and R4). It fixes W6 and W7 (wrong rows after the relock that follows a lane clock stop without its reset) with one flop
-that lets every waiting marker expire while a lane buffer has been seen full, and W8 (a reservoir underrun within the
-lane wander budget) with a reservoir that starts at four rows and holds six. Both went into one new layout rather than
-an ECO on release 1.1's routed block, since the sixth row slot adds 160 flops and a wider read select to a reservoir
-placed as one block. The change costs 163 flops, 55 instances and 44.2 um2 at synthesis (55,595 instances, 10,150.6
-um2 with the macros), and the whole block was placed and routed again. The ECO stage of the new run repaired setup
-and hold with 11 resized cells and 6 hold buffers and routed 71 nets while keeping every other wire
+Release 1.2 is commit d8b9c530627070da95a31547980cc79ed1fc6da6, tagged `v1.2`, and it is **signed off** (SO19 in the
+release run F10, and R4). It fixes W6 and W7 (wrong rows after the relock that follows a lane clock stop without its
+reset) with one flop that lets every waiting marker expire while a lane buffer has been seen full, and W8 (a reservoir
+underrun within the lane wander budget) with a reservoir that starts at four rows and holds six. Both went into one
+new layout rather than an ECO on release 1.1's routed block, since the sixth row slot adds 160 flops and a wider read
+select to a reservoir placed as one block. The change costs 163 flops, 55 instances and 44.2 um2 at synthesis (55,595
+instances, 10,150.6 um2 with the macros), and the whole block was placed and routed again. The ECO stage of the new
+run repaired setup and hold with 11 resized cells and 6 hold buffers and routed 71 nets while keeping every other wire
 (`runs/r13_release12.rst`).
 
-Open in release 1.2: M1 (no alignment at a lead of exactly five words), setup and hold met with little to spare,
-the AXI input hold of the timing model at the limit of `make check-model`, four surviving mutants, and no bench run
-for lanes moving from late to early or apart.
+Open in release 1.2: M1 (no alignment at a lead of exactly five words), setup and hold met with little to spare, the
+AXI input hold of the timing model at the limit of `make check-model`, four surviving mutants, and no bench run for
+lanes moving from late to early or apart. K4, K8 and K9, found in the review of release 1.3's change, are in release
+1.2 as well.
 
 ## Release 1.1
 
@@ -134,12 +154,12 @@ The test command, which `.ci/run` calls:
 It runs signoff's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, floorplan and placement, and
 then the floorplan and constraint checks and `signoff run --early` side by side on the placed database. `.ci/run`
 links `build/` to a new empty folder under `/var/cache` and removes it when it ends, so every CI run builds every
-stage that it checks. In a fresh clone of 1bc9fb9 with an empty HOME it passed in 7.9 minutes (P16), and in 11
-minutes beside a full run at 0a3f919 (P15).
+stage that it checks. In a fresh clone of adfad3d with an empty HOME it passed in 10.2 minutes beside a full run
+(P17), and in 7.9 minutes alone at 1bc9fb9 (P16).
 
 `make signoff` builds the block to GDS, runs the ECO stage, and then every own check and the full `signoff run`. On
-this machine F8 reached the ECO stage in 65 minutes at eight threads from an empty build folder, 32 minutes of it in
-detailed routing, and the own checks and the sign-off run took 33 minutes on F9. Give it `SIGNOFF_FLAGS="-j 8
+this machine F12 reached the ECO stage in 56 minutes at eight threads from synthesis, 35 minutes of it in detailed
+routing, and the own checks and the sign-off run took 24 minutes on F12 and on F13. Give it `SIGNOFF_FLAGS="-j 8
 --record"` after a change that moves the main figures. `make views`
 writes the hand-off views into `build/txdsp/views/` and `make check-model` compares the timing models with the flat block. Stage
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`. Own checks:
