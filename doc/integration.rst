@@ -8,11 +8,13 @@ ten SRAM macros. Lanes enter on the west edge, merge samples leave on the east e
 ports, registers and their timing at the ports are given in the TXDSP ports and registers document, and the
 architecture in the TXDSP specification.
 
-The block is release 1.3. Its RTL is release 1.2's with the marker expiry after five pops and the relock at the
-marker position that pops every head (M1 and K1 of the design review), both in fb3088c. Run F12 built it with ``make
+The block is release 1.3. Its RTL is release 1.2's with the marker expiry after five pops and the relock at the marker
+position that pops every head (M1 and K1 of the design review), both in fb3088c. Run F12 built it with ``make
 signoff`` from synthesis, and run F13 ran the ECO stage again on F12's routed block with the hold guard of 45e7ec8.
-F13's sign-off run SO21 ended in SIGNOFF PASS with every own check passing (``runs/r14_release13.rst``). The block is
-signed off. Every figure below names the run that made it. The items that stay open are listed at the end.
+F13's sign-off run SO21 ended in SIGNOFF PASS with every own check passing, and the release run of release 1.3, F14 at
+commit 2fea653 from a clean checkout on F13's build, repeated it figure for figure in SO22
+(``runs/r14_release13.rst``). The block is signed off. Every figure below names the run that made it. The items that
+stay open are listed at the end.
 
 
 Pin map

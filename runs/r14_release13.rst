@@ -182,6 +182,27 @@ CI
 P17 is ``bash .ci/run`` in a fresh clone of adfad3d with an empty HOME, beside F12's checks: it passed in 10.2
 minutes, with ``bench`` 19 of 19, ``coverage`` and ``mutants`` passing.
 
+Release run
+-----------
+
+Release 1.3 is commit 2fea653 (tag ``v1.3``). Its release run F14 is ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 8
+--record"`` in a fresh clone of that commit on a copy of F13's build folder. No stage ran again, since the release
+commit changes only documents and run records against 45e7ec8. Every own check passed, and SO22 ended in SIGNOFF PASS
+with 28 passed in 17 minutes and left ``runs/signoff.csv`` unchanged:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 203 s
+   PASS  lvs          7 of 7 items passed, 232 s
+   PASS  drc          3 of 3 items passed, 736 s
+   PASS  mutants      2 of 2 items passed, 992 s
+   PASS  gatesim      24 of 24 items passed, 1027 s
+   SIGNOFF PASS txdsp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/txdsp.toml --release -j 8`` on F14's build (R5) ended in SIGNOFF PASS with 29 passed in 21
+minutes. ``record`` compared SO22's figures with ``runs/signoff.csv`` and found them within tolerance, and
+``signoff/pending`` is empty.
+
 Not run
 -------
 

@@ -649,6 +649,24 @@ that rest on the fakeram models are estimates.
      -
      - views written; model check passes at TT and FF and fails at SS in both modes, the AXI input hold 29.2 ps
        pessimistic against the 28 ps allowed
+   * - F14, SO22
+     - fb3088c
+     - release run: make signoff in a fresh clone of 2fea653 (release 1.3) on a copy of F13's build, --record
+     - +3.1
+     - 0
+     - +5.1
+     - 0
+     - no stage ran again
+     - SIGNOFF PASS, 28 checks pass, recorded figures unchanged; every own check passes; 32 minutes
+   * - R5
+     - fb3088c
+     - ``signoff run --release`` on F14
+     - +3.1
+     - 0
+     - +5.1
+     - 0
+     - drc pass
+     - SIGNOFF PASS, 29 checks pass, ``record`` within tolerance of ``runs/signoff.csv``; 21 minutes
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
 P7 to E1 ran the flow of 302e076 with the fill stage and the test-mode constraints of db4e7e3 (the routed stages

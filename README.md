@@ -9,18 +9,20 @@ as one level, `txdsp`, in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with ten SRAM
 
 ![Final block of release 1.3 (run F13), fill cells not drawn](runs/txdsp_route.png)
 
-The block is **signed off** at release 1.3. Run F13, `make signoff THREADS=8 SIGNOFF_FLAGS="-j 8 --record"` at 45e7ec8
-on a copy of run F12's build folder, ended in SIGNOFF PASS (sign-off run SO21) with every check of `signoff run`
-passed or not applicable in both modes at SS, TT and FF, every own check of `make signoff` passing, and
-`signoff/pending` empty. F12 built every stage from synthesis with the same RTL, and F13 ran its ECO stage again with
-the hold guard of 45e7ec8. The release commit adds only documents and run records to 45e7ec8, and its release run (a
-fresh clone on a copy of F13's build) is recorded in `runs/runs.rst`. The hand-off views' `make check-model` fails at
-SS by 1.2 ps (see Open).
+The block is **signed off** and released as release 1.3, commit 2fea653 (tag `v1.3`). Its release run F14, `make
+signoff THREADS=8 SIGNOFF_FLAGS="-j 8 --record"` in a fresh clone of that commit on a copy of run F13's build folder,
+ended in SIGNOFF PASS (sign-off run SO22) with every check of `signoff run` passed or not applicable in both modes at
+SS, TT and FF, every own check of `make signoff` passing, the recorded figures unchanged, and `signoff/pending` empty.
+No stage of the flow ran again there. F12 built every stage from synthesis with the release RTL, and F13 ran its ECO
+stage again with the hold guard of 45e7ec8 (SO21, SIGNOFF PASS). `signoff run --release` on F14's build ended in
+SIGNOFF PASS with 29 passed (R5). The hand-off views' `make check-model` fails at SS by 1.2 ps (see Open). The commits
+after the release add the release run's records to `runs/`, this README and the integration notes, and change no RTL,
+bench, constraint or flow file.
 
 ## Targets and results
 
-Figures from sign-off run SO21 on the final database of run F13, unless the row names another source (records in
-`runs/`). Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
+Figures from sign-off run SO21 on the final database of run F13, which the release run F14 (SO22) repeated figure for
+figure, unless the row names another source (records in `runs/`). Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -96,14 +98,15 @@ Open:
 
 ## Release 1.3
 
-Release 1.3 fixes M1, where lanes with a lead of exactly five words, within the lane budget, never aligned. A marker
-waiting at a lane head now expires after more than five pops of another lane instead of four, and a relock at the
-marker position pops every head (K1), since markers kept there would now wait long enough on top of the lanes' lead to
-overflow the earliest lane. The change costs 16 logic cells at synthesis (55,595 instances, 10,152.2 um2 with the
-macros). A change this small would suit a functional ECO on release 1.2's routed block, but the project has no
-functional ECO flow, and a new run of the unchanged flow from synthesis took 85 minutes on this machine. The block was
-therefore placed and routed again (F12), and the ECO stage, with a hold guard added, ran again on that routed block
-(F13). The run records are in `runs/r14_release13.rst`.
+Release 1.3 is commit 2fea653 (tag `v1.3`), **signed off** in its release run F14 (SO22). It fixes M1, where lanes
+with a lead of exactly five words, within the lane budget, never aligned. A marker waiting at a lane head now expires
+after more than five pops of another lane instead of four, and a relock at the marker position pops every head (K1),
+since markers kept there would now wait long enough on top of the lanes' lead to overflow the earliest lane. The
+change costs 16 logic cells at synthesis (55,595 instances, 10,152.2 um2 with the macros). A change this small would
+suit a functional ECO on release 1.2's routed block, but the project has no functional ECO flow, and a new run of the
+unchanged flow from synthesis took 85 minutes on this machine. The block was therefore placed and routed again (F12),
+and the ECO stage, with a hold guard added, ran again on that routed block (F13). The run records are in
+`runs/r14_release13.rst`.
 
 ## Release 1.2
 
