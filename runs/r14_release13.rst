@@ -180,7 +180,8 @@ CI
 --
 
 P17 is ``bash .ci/run`` in a fresh clone of adfad3d with an empty HOME, beside F12's checks: it passed in 10.2
-minutes, with ``bench`` 19 of 19, ``coverage`` and ``mutants`` passing.
+minutes, with ``bench`` 19 of 19, ``coverage`` and ``mutants`` passing. P18 repeated it at 6fa687b, after the release
+records, and passed in 9.3 minutes.
 
 Release run
 -----------

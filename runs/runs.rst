@@ -667,6 +667,15 @@ that rest on the fakeram models are estimates.
      - 0
      - drc pass
      - SIGNOFF PASS, 29 checks pass, ``record`` within tolerance of ``runs/signoff.csv``; 21 minutes
+   * - P18
+     - fb3088c
+     - placement, fresh clone of 6fa687b, empty HOME, new build folder removed at the end
+     -
+     -
+     -
+     -
+     -
+     - ``bash .ci/run`` passed (9.3 minutes, alone on the machine)
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
 P7 to E1 ran the flow of 302e076 with the fill stage and the test-mode constraints of db4e7e3 (the routed stages

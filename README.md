@@ -157,8 +157,8 @@ The test command, which `.ci/run` calls:
 It runs signoff's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, floorplan and placement, and
 then the floorplan and constraint checks and `signoff run --early` side by side on the placed database. `.ci/run`
 links `build/` to a new empty folder under `/var/cache` and removes it when it ends, so every CI run builds every
-stage that it checks. In a fresh clone of adfad3d with an empty HOME it passed in 10.2 minutes beside a full run
-(P17), and in 7.9 minutes alone at 1bc9fb9 (P16).
+stage that it checks. In a fresh clone of 6fa687b with an empty HOME it passed in 9.3 minutes alone on the machine
+(P18), and in 10.2 minutes beside a full run at adfad3d (P17).
 
 `make signoff` builds the block to GDS, runs the ECO stage, and then every own check and the full `signoff run`. On
 this machine F12 reached the ECO stage in 56 minutes at eight threads from synthesis, 35 minutes of it in detailed
