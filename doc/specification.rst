@@ -210,20 +210,18 @@ RTL gave an earliest-lane occupancy of 4 words at three words of skew and 6 word
 seeing the same counts.
 
 While the lanes are unaligned, the data words ahead of a marker are popped at one a cycle, so a lane whose marker
-waits at its head holds only the words sent after it. While the other lanes send every word, the marker waits at most
-until one of them pops its sixth word (see Alignment), less than six word times after the marker reached the head,
-and it is popped in the next cycle, inside the margin of D. The wait therefore counts like a lead. The lane holds at
-most ceil(6 + D/14.53) = 7 words, and a word is dropped only from 6.59 words, so a waiting marker leaves a margin of
-0.59 words. A relock at the marker position pops the markers too, because markers kept there would wait on top of the
-lanes' lead.
+waits at its head holds only the words sent after it. The marker expires at the latest when the core sees six words
+behind it. The core sees a word two or three cycles after its lane edge and pops the marker in the next cycle, well
+inside a word time, and the write side sees the freed entries two lane cycles late, so it stores at most two more
+words. A lane therefore never drops a word behind a waiting marker, whatever the other lanes do, and this holds when
+the lane that the marker waits for has left out its own marker, or when a marker comes out of a backlog after a
+relock. At the budget's lead of five words the earliest lane's marker has 5 + D/14.53 = 5.41 words behind it when the
+latest lane's marker arrives. A lock error at the marker position pops the markers too, because markers kept there
+would wait on top of the lanes' lead. While confirming, the lanes pop together as they do while aligned, without
+waiting for a row slot.
 
-The bound needs every word of the other lanes. When the lane that the marker waits for has left out its own marker,
-its sixth pop comes up to seven word times after the marker reached the head. A marker that comes out of a backlog
-after a relock at a row position late in a marker period also waits with words behind it. In both cases the waiting
-lane can fill and drop one or two words, which LOSS_N counts although that lane's PCS lost nothing. Those words would
-have been discarded anyway, and the lanes align at the next marker. While aligned, a lane whose words stop for two
-word times or more (two lost words in a row, or a stopped clock) holds the rows back, and the earliest lane can then
-overflow from a lead of about 4.7 words.
+While aligned, a lane whose words stop for two word times or more (two lost words in a row, or a stopped clock) holds
+the rows back, and the earliest lane can then overflow from a lead of about 4.7 words.
 
 A row that waits for a slot (see Lane reservoir) adds its wait to D in every lane. It waits only after the latest lane
 has moved m > 0.94 words early since the drain started, for at most m - 0.94 word times, and that move shortens every
@@ -234,16 +232,19 @@ most five words. The two worst cases do not meet.
 Alignment
 ---------
 
-One state machine in ``txdsp_lane_feed`` serves all four lanes and reads only their head registers. A word is a marker
-when it equals ``40'hC3_5A_96_0F_E1``.
+One state machine in ``txdsp_lane_feed`` serves all four lanes and reads only their head registers. Its states are
+unaligned, confirming and aligned. The marker is ``40'hC3_5A_96_0F_E1``. Lane data are uniform bits and take that value
+about once in 2^40 words, so a head equal to it is taken as a marker only while the lanes are unaligned or at the marker
+position. Elsewhere it is data.
 
 - While unaligned, every head word that is present and is not a marker is popped and counted in DISCARD. When all four
-  heads are markers, they are popped together, and the lanes are aligned at row 0. A marker that carries the loss
-  flag counts in LOSS_N and aligns like any other.
+  heads are markers, they are popped together, and the lanes start confirming at row 0. A marker that carries the loss
+  flag counts in LOSS_N and starts a confirmation like any other, but at the marker position it is a lock error.
 - While unaligned, a marker waiting at a head expires once any other lane has popped more than five words since the
-  marker reached the head. It is then popped and counted in DISCARD, even in a cycle in which all four heads are
-  markers. Without this, a lane that missed a marker (a lane reset, a stopped lane clock, a marker left out by the PCS)
-  would lock one marker period away from the others.
+  marker reached the head, or once the core sees six words behind it in its own lane. It is then popped and counted
+  in DISCARD, even in a cycle in which all four heads are markers. Without this, a lane that missed a marker (a lane
+  reset, a stopped lane clock, a marker left out by the PCS) would lock one marker period away from the others, and
+  the lane behind a waiting marker could fill.
 - While unaligned, from the cycle after the core sees any lane buffer full (eight words behind its head) until a cycle
   in which no lane has a head word, every waiting marker expires at once. The write side sees the freed entries two
   lane cycles late, so each such backlog flush drops one or two words in every lane that filled, and LOSS_N counts
@@ -252,25 +253,37 @@ when it equals ``40'hC3_5A_96_0F_E1``.
   its head, every present head is popped and counted, markers included, so that no lane waits at a marker that the
   reset lane will never show. A lane whose clock is stopped leaves write-side reset only after two edges of its own
   clock, which can be long after its read side is released.
+- While confirming, when all four lanes have a head word, one word is popped from each lane and counted in DISCARD.
+  After 17 such rows the four heads must be markers. They are then popped together, and the lanes are aligned at
+  row 0.
 - While aligned, when all four lanes have a head word and a row slot is free, one word is popped from each lane and the
-  row is appended (row bit 40L + i is bit i of lane L). After 17 rows, the four heads must be markers, and they are
-  popped together.
-- A marker at a row position, a data word at the marker position, or a head that carries the loss flag counts a relock,
-  flushes the reservoir, stops draining and returns to the unaligned state. It is seen in a cycle in which all four
-  lanes have a head word, at a row position only while a row slot is free. At a row position the data heads of that
-  cycle are popped and counted, and marker heads are kept, since a marker there is a lane's next marker arriving
-  early. At the marker position every head is popped and counted, because a lane without its marker there will not
-  show it. The cycle that detects it still drains.
-- A lane reset drops alignment and flushes the reservoir in the same way, without counting a relock. No head is popped
-  in the cycle in which the core sees the reset.
+  row is appended (row bit 40L + i is bit i of lane L), whatever the words' values. After 17 rows the four heads must
+  be markers, and they are popped together.
+- A lock error is a head that carries the loss flag at a row position, or a data word or a loss flag at the marker
+  position. It is seen in a cycle in which all four lanes have a head word, and while aligned at a row position only
+  while a row slot is free. It returns the lanes to the unaligned state. While aligned it also counts a relock,
+  flushes the reservoir and stops draining, and the cycle that detects it still drains. At a row position the heads
+  of that cycle are popped and counted, except markers that carry the loss flag, since such a marker is the lane's
+  next marker arriving after lost words. At the marker position every head is popped and counted, because a lane
+  without its marker there will not show it.
+- A lane reset returns the lanes to the unaligned state and flushes the reservoir in the same way, without counting a
+  relock. No head is popped in the cycle in which the core sees the reset.
 
-Alignment uses the first marker that all four lanes present once any reset drain has ended. While the earliest lane's
-marker waits, the latest lane pops the data words that it sends before its own marker, five of them at the budget's
-lead of five words, and the marker expires only at the sixth. The testbench aligns at the first marker up to a lead
-of 5.93 to 5.98 words, depending on the lane phases against ``clk_core`` (5.94 words at the phases of its five-word
-case), which leaves about 0.9 words over the budget. Beyond that the first marker expires, the lanes align one or more
-marker periods later, and from a lead of six words they never align. With three words of skew no word is lost in a
-budgeted case.
+The lanes start confirming at the first marker that all four lanes present once any reset drain has ended, and they
+are aligned at the next marker, 18 words later. While the earliest lane's marker waits, the latest lane pops the data
+words that it sends before its own marker, five of them at the budget's lead of five words, and the marker expires
+only at the sixth. The testbench starts confirming at the first marker, at power-on, after a reset of each lane and
+after a relock, up to a lead of 5.93 to 5.94 words over five lane phases against ``clk_core`` (5.935 words at the
+phases of its five-word case), which leaves about 0.9 words over the budget. Beyond that a marker expires, the lanes
+start one or more marker periods later, and from a lead of six words they never align. With three words of skew no
+word is lost in a budgeted case.
+
+The confirmation keeps a data word equal to the marker out of the alignment. Such a word can be taken for a marker
+only while the lanes are unaligned. It then waits at its head and expires like a marker, or the lanes start confirming
+on it with that lane some words off the others. That lane's head at the next marker position is then a data word,
+the confirmation fails, and the lanes start again at a later marker. This costs up to two marker periods and their
+DISCARD counts, and no relock, lost word or wrong row. Only a second such word exactly 18 words after the first in the
+same lane, about once in 2^80 words, would pass the confirmation.
 
 
 Bit sources and shaper
@@ -616,8 +629,8 @@ an asynchronous reset stay out of the scan chains:
 
 - both flops of every reset synchronizer and of every ``txdsp_sync`` instance,
 - each lane's write pointer, cleared by its write-side reset, and its read pointer, cleared by ``rd_rst_n[N]``,
-- the ``wr_clear`` and ``rd_rst_n`` flops and the lock state (aligned flag and row counter), which take the
-  synchronized core reset.
+- the ``wr_clear`` and ``rd_rst_n`` flops and the lock state (aligned and confirming flags and row counter), which
+  take the synchronized core reset.
 
 ``rd_rst_n[N]`` is a ``clk_core`` flop, so the read pointer clear is synchronous in effect. The head valid flops reset
 synchronously, and the head words have no reset.
@@ -867,23 +880,30 @@ the bench and measures the latency of each load.
        period coded into the lane data, so that a lock one period off shows in the output, checked bit exact after the
        drain restarts, with RELOCK and LOSS at zero
    * - ``test=lane_skew``
-     - lane 3 behind lane 0 by 4.5 words (``+skew_words`` sets another value), aligned at the first marker at power-on,
-       after a lane reset and after a relock, then four wander cases (``+wander`` picks one): lane clocks locked to
+     - lane 3 behind lane 0 by 4.5 words (``+skew_words`` sets another value), confirming from the first marker at
+       power-on, after a lane reset and after a relock, then four wander cases (``+wander`` picks one): lane clocks locked to
        ``clk_core``, the lanes one word early when the drain starts and drifting at 100 ppm to one word late, with row 3
        at the edges of the frame positions where a three-row start fill underruns, every output cycle against the model
        and every counter at zero, and last the lanes held at a lead of exactly five words (the earliest lane one word
-       early and the latest one word late), aligned at the first marker at power-on, after a reset of each lane and
-       after a relock, with the marker period coded into the lane data and DISCARD checked exactly
+       early and the latest one word late), not aligned after the first marker and aligned at the next, at power-on,
+       after a reset of each lane and after a relock, with the marker period coded into the lane data and DISCARD
+       checked exactly, then 18 cases of lanes aligning at leads of 0 to 5 words with one lane's data word 1 to 12
+       words before the first common marker equal to the marker, at power-on and after a relock, each checked every
+       cycle against the model, with UNDERRUN and LOSS at zero, RELOCK exact, the lanes aligned at most two marker
+       periods late and DISCARD exact for the delay (``+case`` picks one), and last data words equal to the marker
+       while a lane segment runs, at every row position 1 to 17 over the four lanes, two lanes in one row, two in a
+       row in one lane and one each side of a marker, with every output cycle against the model and RELOCK,
+       UNDERRUN, DISCARD and LOSS at zero
    * - ``test=lane_stop``
      - 256 cases of a lane clock stopped without its reset (W6), other lanes stopped together, a lane reset while
        another lane is stopped (W7) and a marker left out on the trailing lane at a lead of at least two words (LOSS
-       only in that lane, DISCARD exact, aligned at the next marker period), over stop lengths and lane phases at
-       both edges of each failing window, with segments started at least every 40 cycles until the lanes drain again,
-       every drain compared with the model and RELOCK checked exactly
+       only in that lane, DISCARD exact, aligned two marker periods after the relock), over stop lengths and lane
+       phases at both edges of each failing window, with segments started at least every 40 cycles until the lanes
+       drain again, every drain compared with the model and RELOCK checked exactly
    * - ``test=lane_errors``
-     - a word left out on one lane, a marker left out on one lane, markers in a row position, data in place of the
-       markers, a lane clock stopped without a reset, with the counters checked after each relock, and a one-edge core
-       and lane reset in test mode that must clear UNDERRUN
+     - a word left out on one lane, a marker left out on one lane, marker-valued data words in a row position
+       carried in their rows with no relock, data in place of the markers, a lane clock stopped without a reset, with
+       the counters checked after each relock, and a one-edge core and lane reset in test mode that must clear UNDERRUN
 
 On the current RTL every run passes, every drain starts in the first frame-phase-0 cycle after the fourth row of its
 marker period is stored, and the bench reports ``words_per_kcycle`` 1000 and ``segment_latency_cycles`` 17.

@@ -74,15 +74,7 @@ def make_predist(rng):
 
 
 def make_lane_data(rng):
-    lanes = []
-    for _ in range(4):
-        words = []
-        while len(words) < tm.ROWS_PER_MARKER:
-            word = rng.getrandbits(40)
-            if word != tm.ALIGN_MARKER:
-                words.append(word)
-        lanes.append(words)
-    return lanes
+    return [[rng.getrandbits(40) for _ in range(tm.ROWS_PER_MARKER)] for _ in range(4)]
 
 
 def check_lane_stream(lane_data):
@@ -90,8 +82,8 @@ def check_lane_stream(lane_data):
     period = tm.ROWS_PER_MARKER + 1
     for lane in range(4):
         words = [tm.lane_word(lane_data, lane, slot) for slot in range(period)]
-        if words.count(tm.ALIGN_MARKER) != 1:
-            raise SystemExit(f"lane {lane} does not send exactly one marker per period")
+        if words[0] != tm.ALIGN_MARKER:
+            raise SystemExit(f"lane {lane} does not start its period with the marker")
         for row in range(tm.ROWS_PER_MARKER):
             bits = sum(tm.lane_stream_bit(lane_data, tm.ROW_BITS * row + tm.WORD_BITS * lane + i) << i
                        for i in range(tm.WORD_BITS))

@@ -102,6 +102,7 @@ module txdsp #(
   logic [3:0]   head_marker;
   logic [3:0]   head_after_loss;
   logic [3:0]   backlog_full;
+  logic [3:0]   backlog_high;
 
   assign lane_rclk = {lane_rclk_3, lane_rclk_2, lane_rclk_1, lane_rclk_0};
   assign lane_valid = {lane_valid_3, lane_valid_2, lane_valid_1, lane_valid_0};
@@ -122,7 +123,8 @@ module txdsp #(
     .head_data       (head_data[39:0]),
     .head_marker     (head_marker[0]),
     .head_after_loss (head_after_loss[0]),
-    .backlog_full    (backlog_full[0])
+    .backlog_full    (backlog_full[0]),
+    .backlog_high    (backlog_high[0])
   );
 
   txdsp_lane_rx u_lane_rx_1 (
@@ -140,7 +142,8 @@ module txdsp #(
     .head_data       (head_data[79:40]),
     .head_marker     (head_marker[1]),
     .head_after_loss (head_after_loss[1]),
-    .backlog_full    (backlog_full[1])
+    .backlog_full    (backlog_full[1]),
+    .backlog_high    (backlog_high[1])
   );
 
   txdsp_lane_rx u_lane_rx_2 (
@@ -158,7 +161,8 @@ module txdsp #(
     .head_data       (head_data[119:80]),
     .head_marker     (head_marker[2]),
     .head_after_loss (head_after_loss[2]),
-    .backlog_full    (backlog_full[2])
+    .backlog_full    (backlog_full[2]),
+    .backlog_high    (backlog_high[2])
   );
 
   txdsp_lane_rx u_lane_rx_3 (
@@ -176,7 +180,8 @@ module txdsp #(
     .head_data       (head_data[159:120]),
     .head_marker     (head_marker[3]),
     .head_after_loss (head_after_loss[3]),
-    .backlog_full    (backlog_full[3])
+    .backlog_full    (backlog_full[3]),
+    .backlog_high    (backlog_high[3])
   );
 
   // LANE RESERVOIR
@@ -203,6 +208,7 @@ module txdsp #(
     .head_marker     (head_marker),
     .head_after_loss (head_after_loss),
     .backlog_full    (backlog_full),
+    .backlog_high    (backlog_high),
     .pop             (pop),
     .wr_clear        (wr_clear),
     .rd_rst_n        (rd_rst_n),

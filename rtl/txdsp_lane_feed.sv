@@ -14,6 +14,7 @@ module txdsp_lane_feed (
   input  logic [3:0]   head_marker,
   input  logic [3:0]   head_after_loss,
   input  logic [3:0]   backlog_full,
+  input  logic [3:0]   backlog_high,
   output logic [3:0]   pop,
   output logic [3:0]   wr_clear,
   output logic [3:0]   rd_rst_n,
@@ -89,7 +90,6 @@ module txdsp_lane_feed (
   logic       reset_drain;
   logic       all_present;
   logic       all_marker;
-  logic       any_marker;
   logic       any_loss;
 
   assign present = head_valid & lane_rst_core_n;
@@ -98,14 +98,14 @@ module txdsp_lane_feed (
   assign reset_drain = lane_reset_seen || !(&rd_rst_n) || |(restart_wait & ~head_valid);
   assign all_present = &present;
   assign all_marker = &marker_held;
-  assign any_marker = |head_marker;
   assign any_loss = |head_after_loss;
 
   // MARKER AGE
   // A marker waiting at a lane head is dropped once another lane has popped more than
   // MARKER_WAIT words past it. Without this, a lane that missed a marker (lane reset, stopped
-  // clock, marker left out by the PCS) locks one marker period away from the others. An
-  // expired marker is dropped even in a cycle in which all four heads are markers.
+  // clock, marker left out by the PCS) locks one marker period away from the others. A marker
+  // also expires once six words wait behind it, so that its lane never fills while the others
+  // pop. An expired marker is dropped even in a cycle in which all four heads are markers.
 
   logic [3:0] marker_expired;
   logic       any_expired;
@@ -131,29 +131,42 @@ module txdsp_lane_feed (
       end
     end
 
-    assign marker_expired[lane] = marker_held[lane] && (|other_limit || backlog_flush);
+    assign marker_expired[lane] = marker_held[lane] && (|other_limit || backlog_flush || backlog_high[lane]);
   end
 
   assign any_expired = |marker_expired;
 
   // ALIGNMENT
+  // The lanes confirm an alignment at the next marker position before any row is stored. A lane
+  // data word can equal the marker, and an alignment taken on one would otherwise drain rows that
+  // join words of different stream positions. Once confirming, a marker-valued head at a row
+  // position is data, and only the loss flag or the marker position can end the lock.
 
   logic       aligned_q;
+  logic       confirm_q;
+  logic       locked;
   logic [4:0] row_count;
   logic       marker_slot;
+  logic       marker_ok;
   logic       room;
+  logic       row_ready;
   logic       take_row;
+  logic       skip_row;
   logic       take_marker;
   logic       lock_error;
   logic       flush;
   logic [3:0] discard;
   logic [2:0] rows_stored;
 
+  assign locked = aligned_q || confirm_q;
   assign marker_slot = (row_count == 5'(ROWS_PER_MARKER));
+  assign marker_ok = all_marker && !any_loss;
   assign room = (rows_stored < 3'(ROW_SLOTS));
-  assign take_row = aligned_q && !marker_slot && all_present && room && !any_marker && !any_loss;
-  assign take_marker = aligned_q ? (marker_slot && all_marker && !any_loss) : (all_marker && !any_expired);
-  assign lock_error = aligned_q && all_present && (marker_slot ? !(all_marker && !any_loss) : (room && (any_marker || any_loss)));
+  assign row_ready = !marker_slot && all_present && !any_loss;
+  assign take_row = aligned_q && row_ready && room;
+  assign skip_row = confirm_q && row_ready;
+  assign take_marker = locked ? (marker_slot && marker_ok) : (all_marker && !any_expired);
+  assign lock_error = locked && all_present && (marker_slot ? !marker_ok : ((room || confirm_q) && any_loss));
   assign flush = lock_error || lane_reset_seen;
 
   // From a read-side reset until the reset lane shows its first word, every word is dropped,
@@ -161,14 +174,16 @@ module txdsp_lane_feed (
   // at the marker position drops the markers as well, since the lane without one will not show
   // it, and markers kept there would wait on top of the lanes' lead and overflow the earliest.
   always_comb begin
-    if (!aligned_q) begin
+    if (!locked) begin
       discard = reset_drain ? present : present & (~head_marker | marker_expired);
+    end else if (skip_row) begin
+      discard = present;
     end else if (!lock_error) begin
       discard = 4'h0;
     end else if (marker_slot) begin
       discard = present;
     end else begin
-      discard = present & ~head_marker;
+      discard = present & ~(head_marker & head_after_loss);
     end
   end
 
@@ -177,14 +192,17 @@ module txdsp_lane_feed (
   always_ff @(posedge clk_core or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       aligned_q <= 1'b0;
+      confirm_q <= 1'b0;
       row_count <= '0;
     end else if (flush) begin
       aligned_q <= 1'b0;
+      confirm_q <= 1'b0;
       row_count <= '0;
     end else if (take_marker) begin
-      aligned_q <= 1'b1;
+      aligned_q <= locked;
+      confirm_q <= !locked;
       row_count <= '0;
-    end else if (take_row) begin
+    end else if (take_row || skip_row) begin
       row_count <= row_count + 5'd1;
     end
   end
@@ -375,7 +393,7 @@ module txdsp_lane_feed (
       discard_event <= '0;
       loss_event <= '0;
     end else begin
-      relock_event <= lock_error;
+      relock_event <= lock_error && aligned_q;
       underrun_event <= underrun;
       discard_event <= discard;
       loss_event <= pop & head_after_loss;

@@ -20,7 +20,8 @@ module txdsp_lane_rx (
   output logic [39:0] head_data,
   output logic        head_marker,
   output logic        head_after_loss,
-  output logic        backlog_full      // eight words wait behind the head, as the core sees it
+  output logic        backlog_full,     // eight words wait behind the head, as the core sees it
+  output logic        backlog_high      // six or more, registered
 );
 
   localparam logic [39:0] ALIGN_MARKER = 40'hC3_5A_96_0F_E1;
@@ -149,6 +150,24 @@ module txdsp_lane_rx (
   assign backlog_full = (wr_gray_sync == (rd_gray ^ 4'b1100));
   assign fetch = available && (!head_full || pop);
   assign rd_bin_next = rd_bin + 4'd1;
+
+  // BACKLOG DEPTH
+  // A marker waiting at the head expires at six words behind it. The write side sees the freed
+  // entries two lane cycles late and stores at most two more words, so the lane never drops one.
+
+  logic [3:0] wr_bin_sync;
+  logic [3:0] waiting;
+
+  assign wr_bin_sync = {wr_gray_sync[3], ^wr_gray_sync[3:2], ^wr_gray_sync[3:1], ^wr_gray_sync};
+  assign waiting = wr_bin_sync - rd_bin;
+
+  always_ff @(posedge clk_core) begin
+    if (!rd_rst_n) begin
+      backlog_high <= 1'b0;
+    end else begin
+      backlog_high <= (waiting >= 4'd6);
+    end
+  end
 
   // rd_rst_n is a clk_core flop, so this clear is synchronous in effect.
   always_ff @(posedge clk_core or negedge rd_rst_n) begin

@@ -10,7 +10,7 @@ module txdsp_tb;
   localparam real NOMINAL_LANE_NS = 13.676;
   localparam real LOCKED_RATIO = 1062.5 / 73.125;     // lane period in core cycles of lanes locked to clk_core
   localparam int FIRST_SLOT = 43;                      // 11 words ahead of a marker
-  localparam int START_DISCARDS = 4 * 11;
+  localparam int START_DISCARDS = 4 * (11 + 17);        // data words ahead of the first marker, then 17 confirming rows
   localparam int PERIODS = MAX_CYCLES / 252 + 1;       // marker periods of 18 words
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -194,6 +194,11 @@ module txdsp_tb;
     return position == 0 ? ALIGN_MARKER : lane_data_word(lane, slot / 18, position);
   endfunction
 
+  // A data word equal to the marker, sent and modelled at its slot
+  function automatic void plant_marker(int lane, int slot);
+    planted[4 * longint'(slot) + lane] = ALIGN_MARKER;
+  endfunction
+
   function automatic int lane_slot(int lane);
     return lane_edges[lane] - lane_skew[lane];
   endfunction
@@ -261,7 +266,7 @@ module txdsp_tb;
   endfunction
 
   // Slot of the latest lane in every cycle. A drain starts shortly after the latest lane has sent row 3 of the
-  // marker period at which the lanes aligned, so this gives that period.
+  // marker period at which the lanes were aligned, so this gives that period.
   int slot_trail [MAX_CYCLES];
 
   always @(posedge clk_core) if (cycle < MAX_CYCLES) slot_trail[cycle] <= latest_slot();

@@ -64,11 +64,11 @@
   int          load_start [1024];
   int          load_count = 0;
 
-  int          core_down [16];            // cycle in which core_rst_n fell
-  int          core_up [16];              // cycle in which it rose
-  int          phase_cycle [16];
-  int          phase_value [16];
-  bit          phase_known [16];
+  int          core_down [32];            // cycle in which core_rst_n fell
+  int          core_up [32];              // cycle in which it rose
+  int          phase_cycle [32];
+  int          phase_value [32];
+  bit          phase_known [32];
   int          core_count = 0;
 
   localparam int LANE_RECORDS = 2048;
@@ -87,6 +87,7 @@
 
   logic [39:0] lane_words [68];           // word r of lane L at 17*L + r
   bit          period_stamp = 0;          // data words carry their marker period
+  logic [39:0] planted [longint];         // word of lane L at slot s, at 4 * s + L
 
   function automatic void record_load(int start, config_t cfg);
     load_start[load_count] = start;
@@ -145,10 +146,13 @@
     return 64'(52 * (k / 5) + 12 * (k % 5));
   endfunction
 
-  // Data word at a position (1 to 17) of a marker period. A stamped word never becomes the marker.
+  // Data word at a position (1 to 17) of a marker period. A stamped word never becomes the marker, and only a
+  // planted word does.
   function automatic logic [39:0] lane_data_word(int lane, int period, int position);
     logic [39:0] word = lane_words[17*lane + position - 1];
     logic [39:0] stamped = word ^ (40'(period) * 40'h9E_3779_B97F);
+    longint key = 4 * (18 * longint'(period) + position) + lane;
+    if (planted.num() > 0 && planted.exists(key)) return planted[key];
     return period_stamp && stamped != ALIGN_MARKER ? stamped : word;
   endfunction
 

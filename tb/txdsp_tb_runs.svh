@@ -592,6 +592,7 @@
   // CORE RESET
 
   function automatic void core_reset_now();
+    if (core_count == $size(core_down)) error("core reset record full");
     core_rst_n = 0;
     core_down[core_count] = cycle;
     phase_known[core_count] = 0;
@@ -702,7 +703,7 @@
     probe_segment();
     wait_cycles(400);
     read_reg(REG_DISCARD, data);
-    if (data > 4 * 26) error($sformatf("DISCARD %0d after the core reset", data));
+    if (data > 4 * (26 + 17)) error($sformatf("DISCARD %0d after the core reset", data));
     check_reg(REG_RELOCK, 0);
     check_reg(REG_UNDERRUN, 0);
 
@@ -924,13 +925,15 @@
     while (lane_slot(lane) % 18 != position) next_cycle();
   endtask
 
-  // Relock, then a clean stretch with every counter at zero.
+  // Relock, then a clean stretch with every counter at zero. DISCARD allows up to 36 words a lane before the marker
+  // that the lanes confirm, and the 17 confirming rows.
   task automatic check_relock(string what, bit strict);
     logic [31:0] data;
     wait_aligned();
     probe_segment();
     read_reg(REG_DISCARD, data);
-    if (data == 0 || data > 4 * 36) error($sformatf("DISCARD %0d after %s", data, what));
+    $display("DISCARD %0d after %s", data, what);
+    if (data == 0 || data > 4 * (36 + 17)) error($sformatf("DISCARD %0d after %s", data, what));
     if (strict) begin
       check_reg(REG_RELOCK, 0);
       check_reg(REG_UNDERRUN, 0);
@@ -1036,9 +1039,9 @@
     return slot + (position - slot % 18 + 18) % 18;
   endfunction
 
-  // DISCARD after a marker left out on one lane: the four heads popped at the relock, and then every data word up to
-  // the next marker, one fewer in the lane that lost its marker
-  localparam int MARKER_CASE_DISCARD = 4 + 3 * 17 + 16;
+  // DISCARD after a marker left out on one lane: the four heads popped at the relock, every data word up to the next
+  // marker, one fewer in the lane that lost its marker, and the 17 rows that confirm that marker
+  localparam int MARKER_CASE_DISCARD = 4 + 3 * 17 + 16 + 4 * 17;
 
   // Counters after a disturbance that relocks; a negative value is only required to be above zero.
   task automatic check_after_error(string what, int slot, int relock, int discard, int loss [4], int underrun);
@@ -1119,30 +1122,27 @@
     record_lanes(cycle, LANE_UNKNOWN, 0);
     check_after_error("a lost word", slot, 1, -1, '{0, 1, 0, 0}, 0);
 
-    // The marker of lane 2 left out. The relock pops all four heads, and every lane then discards its words up to the
-    // next marker, where all four lock.
+    // The marker of lane 2 left out. The relock pops all four heads, every lane then discards its words up to the next
+    // marker, and the lanes are aligned one marker later.
     slot = slot_ahead(0);
     lane_drop_slot[2] = slot;
     record_lanes(cycle, LANE_UNKNOWN, 0);
     check_after_error("a marker left out on lane 2", slot, 1, MARKER_CASE_DISCARD, '{0, 0, 1, 0}, 0);
 
-    // a marker on every lane in a row position, then the real markers one row early
+    // marker values on every lane in a row position, carried in that row as data
     slot = slot_ahead(9);
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_swap_slot[lane] = slot;
-      lane_swap_word[lane] = ALIGN_MARKER;
-    end
-    record_lanes(cycle, LANE_UNKNOWN, 0);
-    check_after_error("markers in a row position", slot + 9, 2, 0, '{0, 0, 0, 0}, 0);
+    for (int lane = 0; lane < 4; lane++) plant_marker(lane, slot);
+    check_after_error("markers in a row position", slot, 0, 0, '{0, 0, 0, 0}, 0);
 
-    // data in place of the markers on every lane
+    // Data in place of the markers on every lane. The relock pops the four heads, and the lanes discard the 17 data
+    // words of each lane up to the next marker and the 17 rows that confirm it.
     slot = slot_ahead(0);
     for (int lane = 0; lane < 4; lane++) begin
       lane_swap_slot[lane] = slot;
       lane_swap_word[lane] = lane_words[17 * lane + 5];
     end
     record_lanes(cycle, LANE_UNKNOWN, 0);
-    check_after_error("a missing marker", slot + 18, 1, 72, '{0, 0, 0, 0}, 0);
+    check_after_error("a missing marker", slot + 18, 1, 4 + 4 * 17 + 4 * 17, '{0, 0, 0, 0}, 0);
 
     // lane 3 clock stopped without a reset: underrun, then the other lanes overflow
     wait_slot(3, 2);
@@ -1219,10 +1219,10 @@
 
   // SKEW AT THE BUDGET
 
-  // Lane 3 trails lane 0 by 4.5 words, the budgeted skew with wander, or by +skew_words. The lanes must align at the first
-  // marker that all of them present at power-on, after a lane reset and after a relock, and again at the end of the run
-  // with the end lanes five words apart. Data words carry their marker period, so a lane that locks one period away from
-  // the others gives wrong bits.
+  // Lane 3 trails lane 0 by 4.5 words, the budgeted skew with wander, or by +skew_words. The lanes must start confirming
+  // at the first marker that all of them present at power-on, after a lane reset and after a relock, and again at the
+  // end of the run with the end lanes five words apart. Data words carry their marker period, so a lane that locks one
+  // period away from the others gives wrong bits.
   task automatic run_lane_skew();
     config_t cfg;
     int start;
@@ -1236,6 +1236,7 @@
     apply_config(cfg, start);
     check_segment(start, 1);
     wait_cycles(300);
+    clear_counters();
 
     lane_reset(0, 7);
     lane_reset(3, 7);
@@ -1261,6 +1262,7 @@
       if (wander_pick < 0 || wander_pick == k) wander_case(k);
 
     five_word_lead(cfg);
+    false_markers(cfg);
 
     cfg.run = 0;
     apply_config(cfg, start);
@@ -1273,8 +1275,8 @@
 
   // Each case places the lanes while they are held in reset, and then moves them at 100 ppm from one word early to one
   // word late against their mean phase once the drain has started. A case gives where the edge at which the latest
-  // lane sends row 3 of the aligning marker period falls, in cycles after the clk_core edge that ends a phase-0 cycle,
-  // and the lead of each lane on the latest lane in words.
+  // lane sends row 3 of the marker period at which the lanes are aligned falls, in cycles after the clk_core edge that
+  // ends a phase-0 cycle, and the lead of each lane on the latest lane in words.
   localparam int WANDER_CASES = 4;
   localparam int WANDER_CYCLES = 300000;  // one case at most
 
@@ -1342,16 +1344,17 @@
     end
     wait_ns(2.0 * lane_period[0]);
 
-    // lanes placed one word early in reset, released eight words before the marker that they must align at
+    // Lanes placed one word early in reset and released eight words before the marker that they start confirming at.
+    // They are aligned at the marker after it, whose row 3 is placed in the frame.
     next_cycle();
     for (int lane = 0; lane < 4; lane++) lane_rst_n[lane] = 0;
     record_lanes(cycle, LANE_UNKNOWN, 0);
     record_lanes(cycle + 8, LANE_ZERO, 0);
     wait_cycles(24);
     open_case(label);
-    period = latest_slot() / 18 + 3;
+    period = latest_slot() / 18 + 4;
     place_lanes(period, wander_frame[index], wander_lead[index]);
-    while (latest_slot() < 18 * period - 8) next_cycle();
+    while (latest_slot() < 18 * period - 26) next_cycle();
     for (int lane = 0; lane < 4; lane++) lane_rst_n[lane] = 1;
     wait_aligned();
     timed = drains_timed;
@@ -1442,24 +1445,27 @@
     apply_config(cfg, start);
     check_segment(start, 1);
 
-    // draining two words after row 3 of the first marker period
-    while (latest_slot() < 18 * period + 6) next_cycle();
-    read_reg(REG_STATUS, status);
-    if (status[2:1] != 2'b11) begin
-      read_reg(REG_DISCARD, discard);
-      error($sformatf("wander %s: STATUS %h and DISCARD %0d after power-on, two words after row 3 of marker period %0d",
-                      label, status, discard, period));
+    // confirming two words after row 3 of the first marker period, and draining two words after row 3 of the next
+    for (int next = 0; next < 2; next++) begin
+      while (latest_slot() < 18 * (period + next) + 6) next_cycle();
+      read_reg(REG_STATUS, status);
+      if (status[2:1] != (next == 1 ? 2'b11 : 2'b00)) begin
+        read_reg(REG_DISCARD, discard);
+        error($sformatf("wander %s: STATUS %h and DISCARD %0d after power-on, two words after row 3 of marker period %0d",
+                        label, status, discard, period + next));
+      end
     end
     wait_aligned();
     check_counters(0, 0, START_DISCARDS, 0);
     probe_segment();
-    check_lock_period("power-on", period);
+    check_lock_period("power-on", period + 1);
     clear_counters();
     wait_cycles(300);
 
+    // each reset lane's first word comes before the next marker, which the lanes confirm
     for (int lane = 0; lane < 4; lane++) begin
       wait_slot(lane, 1);
-      period = lane_slot(lane) / 18 + 1;
+      period = lane_slot(lane) / 18 + 2;
       lane_reset(lane, 7);
       check_lock_period($sformatf("lane %0d reset", lane), period);
     end
@@ -1469,7 +1475,7 @@
     lane_drop_slot[3] = slot;
     record_lanes(cycle, LANE_UNKNOWN, 0);
     check_after_error("a lost word at a lead of five words", slot, 1, -1, '{0, 0, 0, 1}, 0);
-    check_lock_period("relock", slot / 18 + 1);
+    check_lock_period("relock", slot / 18 + 2);
     $display("wander %s: aligned at marker periods%s (power-on, lane resets 0 to 3, relock)", label, lead_periods);
   endtask
 
@@ -1676,9 +1682,9 @@
   // MARKER LEFT OUT
 
   // Lane 3 trails lane 0 by over three words here. The relock at the marker position pops all four heads, three
-  // markers and the flagged first data word of lane 3, and the lanes align at the next marker. Markers kept at that
-  // relock would wait for the expiry on top of the lead, and lane 0 would drop words from a lead of about 0.75 words,
-  // so the case checks that its lead is well above that.
+  // markers and the flagged first data word of lane 3, and the lanes start confirming at the next marker and are
+  // aligned at the one after. Markers kept at that relock would wait for the expiry on top of the lead, and lane 0
+  // would drop words from a lead of about 0.75 words, so the case checks that its lead is well above that.
   localparam real MARKER_CASE_LEAD = 2.0;                     // lane 0 on lane 3, in words
 
   task automatic marker_left_out();
@@ -1703,8 +1709,8 @@
     for (int lane = 0; lane < 4; lane++)
       if (case_counts[3+lane] != 32'(lane == 3))
         error($sformatf("LOSS_%0d %0d with %s, expected %0d", lane, case_counts[3+lane], label, lane == 3));
-    if (lane_kind[lane_count-1] != LANE_STREAM || lane_base[lane_count-1] != slot / 18 + 1)
-      error($sformatf("%s: aligned at marker period %0d, expected %0d", label, lane_base[lane_count-1], slot / 18 + 1));
+    if (lane_kind[lane_count-1] != LANE_STREAM || lane_base[lane_count-1] != slot / 18 + 2)
+      error($sformatf("%s: aligned at marker period %0d, expected %0d", label, lane_base[lane_count-1], slot / 18 + 2));
   endtask
 
   task automatic run_lane_stop();
@@ -1755,4 +1761,146 @@
     apply_config(cfg, start);
     wait_cycles(40);
     result_latency = 1;
+  endtask
+
+  // MARKER VALUES IN LANE DATA
+
+  // Marker values as data at every row position, spread over the lanes, then two lanes in one row and one lane on two
+  // rows in a row, while a lane segment runs. The model carries each word in its row, and no counter may move.
+  task automatic marker_values_in_rows();
+    int slot = 18 * (earliest_slot() / 18 + 1);
+    clear_counters();
+    for (int position = 1; position <= 17; position++) begin
+      slot = 18 * (slot / 18 + 1) + position;
+      plant_marker(position % 4, slot);
+    end
+    slot = 18 * (slot / 18 + 1);
+    plant_marker(0, slot + 17);
+    plant_marker(3, slot + 17);
+    plant_marker(2, slot + 16);
+    plant_marker(2, slot + 17);
+    plant_marker(1, slot + 19);
+    plant_marker(1, slot + 20);
+    while (latest_slot() <= slot + 20) next_cycle();
+    wait_cycles(150);
+    probe_segment();
+    check_counters(0, 0, 0, 0);
+  endtask
+
+  // Lane with the false marker, and its words before the first marker that all four lanes present, at power-on and
+  // after a relock
+  localparam int FALSE_CASES = 18;
+  localparam int FALSE_LANE [FALSE_CASES] = '{0, 1, 3, 0, 2, 1, 3, 0, 2, 1, 3, 0, 2, 1, 3, 2, 0, 3};
+  localparam int FALSE_WORDS [FALSE_CASES][2] = '{'{1, 3}, '{2, 4}, '{5, 7}, '{6, 7}, '{7, 6}, '{5, 6}, '{1, 2},
+                                                  '{2, 3}, '{8, 12}, '{10, 9}, '{11, 12}, '{4, 11}, '{3, 8}, '{6, 5},
+                                                  '{7, 1}, '{12, 10}, '{9, 5}, '{7, 6}};
+
+  // Lead of each lane on the latest in words, and the frame position of the placement, which sets the lane phases
+  real false_lead [FALSE_CASES][4] = '{'{0.0, 0.0, 0.0, 0.0}, '{0.6, 1.2, 0.3, 0.0}, '{1.5, 0.4, 2.7, 0.0},
+                                       '{0.0, 0.25, 0.5, 0.15}, '{4.8, 2.2, 0.0, 3.1}, '{0.0, 0.0, 0.0, 0.0},
+                                       '{0.0, 1.2, 2.4, 4.6}, '{3.4, 1.0, 0.0, 2.2}, '{0.0, 0.7, 1.9, 0.35},
+                                       '{2.5, 0.0, 1.3, 3.9}, '{0.9, 0.0, 0.45, 0.2}, '{1.75, 4.1, 0.0, 2.9},
+                                       '{0.2, 0.1, 0.45, 0.0}, '{0.14, 0.0, 3.665, 5.0}, '{0.14, 0.0, 3.665, 5.0},
+                                       '{3.0, 5.0, 0.0, 1.5}, '{0.0, 1.95, 3.9, 4.95}, '{1.2, 0.5, 2.0, 0.0}};
+  real false_frame [FALSE_CASES] = '{0.5, 1.7, 3.1, 4.4, 0.15, 2.2, 0.95, 3.6, 1.2, 2.8, 4.0, 0.6, 2.5, 2.5, 2.5,
+                                     1.9, 3.3, 4.7};
+  int  false_pick = -1;                   // +case picks one
+  int  false_late [3] = '{0, 0, 0};
+
+  // DISCARD from a lock loss to the markers at which the lanes are aligned, late marker periods after the first marker
+  // that all four present, where ahead is the words that each lane pops before that marker. Every word sent until then
+  // is popped and counted except the markers popped together, four to start each confirmation and four to align. Only
+  // a confirmation started on the false marker fails, and it is the one path that ends two periods late.
+  function automatic int confirm_discard(int ahead, int late);
+    return 4 * (ahead + 18 * (late + 1) + 1) - 4 * (late == 2 ? 3 : 2);
+  endfunction
+
+  task automatic check_false_lock(string what, int first, int ahead, int relock);
+    logic [31:0] counts [7];
+    int late = lane_base[lane_count-1] - first - 1;
+    for (int i = 0; i < 7; i++)
+      read_reg(i < 3 ? REG_RELOCK + 16'(4 * i) : REG_LOSS + 16'(4 * (i - 3)), counts[i]);
+    $display("false marker %s: aligned %0d marker periods late, RELOCK %0d UNDERRUN %0d DISCARD %0d LOSS %0d %0d %0d %0d",
+             what, late, counts[0], counts[1], counts[2], counts[3], counts[4], counts[5], counts[6]);
+    if (lane_kind[lane_count-1] != LANE_STREAM) begin
+      error($sformatf("false marker %s: no drain seen", what));
+    end else if (late < 0 || late > 2) begin
+      error($sformatf("false marker %s: aligned at marker period %0d, expected %0d to %0d", what, lane_base[lane_count-1],
+                      first + 1, first + 3));
+    end else begin
+      false_late[late]++;
+      if (counts[2] != confirm_discard(ahead, late))
+        error($sformatf("false marker %s: DISCARD %0d, expected %0d", what, counts[2], confirm_discard(ahead, late)));
+    end
+    if (counts[0] != relock) error($sformatf("false marker %s: RELOCK %0d, expected %0d", what, counts[0], relock));
+    if (counts[1] != 0) error($sformatf("false marker %s: UNDERRUN %0d", what, counts[1]));
+    for (int lane = 0; lane < 4; lane++)
+      if (counts[3+lane] != 0) error($sformatf("false marker %s: LOSS_%0d %0d", what, lane, counts[3+lane]));
+  endtask
+
+  task automatic false_marker_case(int index, ref config_t cfg);
+    int lane = FALSE_LANE[index];
+    int period;
+    int slot;
+    int start;
+    realtime sent = 0.0;
+    string label = $sformatf("case %0d, lane %0d, leads %0.2f %0.2f %0.2f %0.2f", index, lane, false_lead[index][0],
+                             false_lead[index][1], false_lead[index][2], false_lead[index][3]);
+
+    // lanes placed in reset
+    next_cycle();
+    for (int other = 0; other < 4; other++) lane_rst_n[other] = 0;
+    record_lanes(cycle, LANE_UNKNOWN, 0);
+    record_lanes(cycle + 8, LANE_ZERO, 0);
+    wait_cycles(24);
+    period = latest_slot() / 18 + 4;
+    place_lanes(period, false_frame[index], false_lead[index]);
+    lanes_up(18 * period - 17);
+    plant_marker(lane, 18 * period - FALSE_WORDS[index][0]);
+
+    // power-on, every lane sending from the word after a marker
+    next_cycle();
+    core_reset_now();
+    cfg_reset_begin();
+    if (latest_slot() >= 18 * period - 28) fatal($sformatf("no room for the power-on in false marker %s", label));
+    while (latest_slot() < 18 * period - 28) next_cycle();
+    cfg_reset_end(0);
+    void'(core_reset_end());
+    for (int other = 0; other < 4; other++) lane_rst_n[other] = 1;
+    apply_config(cfg, start);
+    check_segment(start, 1);
+    wait_aligned();
+    probe_segment();
+    check_false_lock($sformatf("%s, %0d words ahead at power-on", label, FALSE_WORDS[index][0]), period, 17, 0);
+    wait_cycles(150);
+
+    // Data in place of the markers relock the lanes, and the false marker comes before the next marker. The drain
+    // ends two to four cycles after the latest lane sends the data word.
+    clear_counters();
+    slot = 18 * (earliest_slot() / 18 + 2);
+    for (int other = 0; other < 4; other++) begin
+      lane_swap_slot[other] = slot;
+      lane_swap_word[other] = lane_words[17 * other + 8];
+      if (slot_edge(other, slot) > sent) sent = slot_edge(other, slot);
+    end
+    plant_marker(lane, slot + 18 - FALSE_WORDS[index][1]);
+    record_lanes(int'($floor(sent / core_period)) - 1, LANE_UNKNOWN, 0);
+    record_lanes(int'($floor(sent / core_period)) + 7, LANE_ZERO, 0);
+    while (latest_slot() <= slot) next_cycle();
+    wait_aligned();
+    probe_segment();
+    check_false_lock($sformatf("%s, %0d words ahead after a relock", label, FALSE_WORDS[index][1]), slot / 18 + 1, 18, 1);
+    wait_cycles(150);
+  endtask
+
+  // Runs at the end of test=lane_skew, with the lane clocks locked to clk_core and the marker period coded into the
+  // lane data. The last case leaves the lanes aligned with a lane segment running.
+  task automatic false_markers(ref config_t cfg);
+    void'($value$plusargs("case=%d", false_pick));
+    for (int index = 0; index < FALSE_CASES; index++)
+      if (false_pick < 0 || false_pick == index) false_marker_case(index, cfg);
+    $display("false marker cases aligned 0, 1 and 2 marker periods late: %0d %0d %0d", false_late[0], false_late[1],
+             false_late[2]);
+    wait_cycles(200);
+    marker_values_in_rows();
   endtask
