@@ -234,6 +234,15 @@ Changes to the architecture
        (M1). Markers kept at a relock at the marker position would then wait on top of the lanes' lead. The review
        of this change gave K1 to K12.
      - ``test=lane_skew`` at a lead of five words, ``test=lane_stop`` with a marker left out
+   * - A6
+     - The lanes confirm an alignment at the next marker before any row is stored. While confirming or aligned, a
+       head equal to the marker at a row position is data, and a row-position lock error keeps only markers that
+       carry the loss flag. While unaligned, a waiting marker also expires once the core sees six words behind it.
+       From release 1.4.
+     - A lane data word can equal the marker (K9), and the lanes relocked on it and could align on it. The
+       confirmation rejects an alignment taken on such a word, and the six-word expiry keeps a lane from filling
+       behind a marker that waits after a failed confirmation (C1). The review of this change gave C1 to C6.
+     - ``test=lane_errors`` and ``test=lane_skew`` with marker-valued data words
 
 
 Review of the changed plan
@@ -561,7 +570,8 @@ that the reviews gave.
      - document text
    * - K4
      - A lane clock that stops while the lanes are aligned, without its lane reset, gives rows that join words of
-       different stream positions until a marker relocks the lanes (1 to 9 rows in the model).
+       different stream positions until a marker relocks the lanes (1 to 9 rows in the model). Since A6 the relock
+       comes at the marker position, after up to 17 rows (C3).
      - medium
      - Open. The integration notes tell integrators to cover every stop with the lane's reset. A watchdog on each
        lane's write pointer while aligned would catch the stop.
@@ -577,15 +587,15 @@ that the reviews gave.
        comes up to seven word times after the waiting marker reached its head, and the waiting lane drops a word
        (90 of 400 random cases in the model at leads up to five words). LOSS counts in a lane whose PCS lost nothing.
      - medium
-     - Open. The dropped words would have been discarded anyway, and the lanes align at the next marker. The
-       specification states it. Expiry once a lane holds six words behind its own waiting marker would avoid it.
-     - No run.
+     - Fixed in release 1.4 (A6). A waiting marker expires once the core sees six words behind it, and the lane
+       never fills.
+     - The models of both reviews of A6 (C1). No bench run.
    * - K7
      - A relock at a row position late in a marker period brings a marker out of a backlog with words behind it,
        and while it waits for the expiry the lane drops words (LOSS 1 in a lane whose PCS lost nothing).
      - low
-     - Open, like K6, and stated in the specification.
-     - No run.
+     - Fixed in release 1.4 (A6), as K6.
+     - The models of both reviews of A6. No bench run.
    * - K8
      - Aligned lanes five words apart, and the latest lane loses two words in a row. The rows stall for two word
        times, the earliest lane overflows from a lead of about 4.7 words, and the lanes relock a second time and lose
@@ -600,10 +610,9 @@ that the reviews gave.
        lanes can then align on the false marker, and up to four wrong rows reached the drain in the model before the
        next relock.
      - high
-     - Open. The proposed fix takes no marker at a row position while aligned and relocks only on a loss flag or on a
-       data word at the marker position, keeping at a row-position relock only markers that carry the loss flag. It
-       changes how a lane clock stopped while aligned is caught, and it is not made in release 1.3.
-     - No run.
+     - Fixed in release 1.4 (A6). While confirming or aligned such a word is data, and an alignment taken on it
+       while unaligned fails its confirmation at the next marker position.
+     - ``test=lane_errors`` and ``test=lane_skew`` with marker-valued data words, which fail on release 1.3's RTL
    * - K10
      - The plan did not say whether a marker that carries the loss flag completes alignment.
      - low
@@ -618,4 +627,115 @@ that the reviews gave.
      - The plan did not say in which cycle a relock is seen, and so which heads a relock at the marker position pops.
      - low
      - The specification says it is seen in a cycle in which all four lanes have a head word.
+     - document text
+
+
+Review of the alignment confirmation
+------------------------------------
+
+The change for K9 (A6) was reviewed twice from the requirements and the changed lane sections alone, each time through
+a cycle model of the reviewer's own. The first review took the confirmation and the data rule at a row position
+without the six-word expiry, and gave C1 to C6. Its C1 added the six-word expiry, and the second review took the plan
+with it and gave C7 to C13. The second review ran about 15,000 cases: 1,536 with a marker-valued word 1 to 12 words
+before the first common marker at leads of 0 to 5 words, 2,268 with one at a row position while confirming or
+aligned, 4,644 faults while aligned and 24 runs of 60,000 cycles of skew and wander. It found no wrong row, lost word
+or relock from a marker-valued word, and alignment at most two marker periods late. The severities are those that the
+reviews gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ref
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A marker-valued word two words before the common marker in the earliest lane. The lanes confirm on it, the
+       confirmation fails at the marker position and pops every head, and that lane's real marker then waits with
+       words behind it until the lane fills and drops two words (LOSS 1 where the PCS lost nothing, 94 of 2,304
+       cases).
+     - medium
+     - Fixed (A6). A waiting marker expires once the core sees six words behind it, so no lane fills behind one.
+     - ``test=lane_skew`` cases 6 and 7 of the marker-valued words before the first marker, which fail without the
+       six-word expiry with ``LOSS_3 1`` and ``LOSS_0 1``
+   * - C2
+     - Aligned lanes with no skew, and one lane loses its last data word and its marker. The relock at row 16 leaves
+       the other lanes' markers coming out of a backlog, and each of those lanes dropped a word (LOSS 1 1 1 1).
+     - medium
+     - Fixed in most cases by the six-word expiry (40 of 48 cases to 2 of 48 in the model). What remains is the
+       overflow of K8.
+     - The reviews' models. No bench run.
+   * - C3
+     - A lane clock that stops for three word times while aligned, without its reset, gives 17 rows of mixed stream
+       positions before the relock at the marker position, with no loss flag. The plan did not say so.
+     - low
+     - The ports and registers document (Lanes) states it. The fault itself is K4.
+     - ``test=lane_stop`` checks the rows after the relock
+   * - C4
+     - The plan did not say what a marker left out by the PCS is. Left out without a gap, it moves that lane one
+       word earlier for good, and at a lead of about five words in the earliest lane the lanes never realign.
+     - low
+     - The ports and registers document (Lanes) states both.
+     - No run. ``test=lane_stop`` and ``test=lane_errors`` leave markers out with ``lane_valid_N`` low, which flags
+       a loss.
+   * - C5
+     - DISCARD was ambiguous for the confirming rows and a failed confirmation.
+     - low
+     - The ports and registers document counts the confirming rows as four words a row and every head at a failed
+       confirmation.
+     - ``test=lane_skew`` and ``test=lane_errors`` check DISCARD exactly
+   * - C6
+     - What a loss flag on a confirming marker does followed only from scattered rules.
+     - low
+     - The specification says that such a marker starts a confirmation and is a lock error at the marker position.
+     - document text
+   * - C7
+     - Aligned lanes at a lead of five words, and the latest lane loses two words in a row. The earliest lane
+       overflows while the rows are held back, and LOSS counts in it too (41 of 864 cases). A lane reset asserted
+       two words into a clock stop also let a word drop.
+     - medium
+     - Open as K8. The review proposes a watchdog on each lane's write pointer while confirming or aligned, which
+       removed every such count in its model. The ports and registers document now asks for the lane reset before
+       the clock stops.
+     - No run.
+   * - C8
+     - A lane clock stopped for about one word time while aligned drains up to 11 rows of mixed stream positions
+       before the relock at the marker position (every one of 648 stop cases). Before A6 a marker at a row position
+       relocked the lanes earlier.
+     - medium
+     - Open as K4, with the same watchdog proposed. The integration notes' statement (up to one marker period of
+       mixed rows) still holds.
+     - No run checks the mixed rows. ``test=lane_stop`` checks the rows after the relock.
+   * - C9
+     - A marker left out by the PCS in the earliest lane at a lead of 4.95 to 5.0 words leaves the lanes unaligned.
+     - medium
+     - Accepted and stated in the ports and registers document (Lanes). Eight buffer entries cap the expiry at six
+       words, and the lead then exceeds what alignment allows.
+     - No run.
+   * - C10
+     - The plan's first-marker limit (5.93 to 5.98 words) predated the six-word expiry. The model started at the
+       first marker up to 5.86 words at every phase and never from 5.94.
+     - low
+     - The specification gives the testbench's figures on the RTL, 5.93 to 5.94 words over five lane phases, with
+       later alignment up to 5.96 words and none at 6.0.
+     - ``test=lane_skew`` at five words; the limits by hand with a scratch copy of the five-word case
+   * - C11
+     - The backlog flush acted in none of the model's runs, and the plan's text on it no longer held.
+     - low
+     - The flush is kept, since the RTL sets it in any state and a buffer still fills while aligned behind a lane
+       that sends nothing. The specification now says so and drops the sentences that no longer hold.
+     - ``test=lane_stop``
+   * - C12
+     - The DISCARD text and the Lanes section left out the six-word expiry.
+     - low
+     - Both name it.
+     - document text
+   * - C13
+     - The plan did not say whether the reset drain pops the reset lane's first word, or in which cycle a marker
+       expires after the sixth pop.
+     - low
+     - The specification says that the drain does not pop that word and that the marker expires in the cycle after
+       the sixth pop.
      - document text

@@ -177,25 +177,25 @@ the sampling needs. With ``scan_mode`` high the write side is cleared straight f
 Lanes
 -----
 
-A lane word is stored on a rising edge of ``lane_rclk_N`` when ``lane_valid_N`` is high, the write side is out of
-reset and the buffer is not full. Each lane holds nine words, eight in the lane clock and one in a head register on
+A lane word is stored on a rising edge of ``lane_rclk_N`` when ``lane_valid_N`` is high, the write side is out of reset
+and the buffer is not full. Each lane holds nine words, eight in the lane clock and one in a head register on
 ``clk_core``, and its write side sees the buffer full when eight words are waiting to move into the head register. A
 word that finds its head free is there from the third or fourth ``clk_core`` edge after the lane edge that stores it.
 Once the link is up ``lane_valid_N`` is high in every lane cycle. Each lane sends the alignment marker
-``40'hC3_5A_96_0F_E1`` as every 18th word and 17 data words between markers. Up to three words of skew between lanes,
-at unrelated lane phases, are absorbed with no lost or repeated word. Data words may take any value, the marker's
-included. After a reset or a relock the lanes start confirming at the first marker that all four present while the
-earliest lane leads the latest by up to 5.9 words, which covers the skew and one word of phase wander either way in
-each lane, because a marker that waits at a lane head is dropped only once another lane has popped more than five
-words past it. The lanes are aligned when all four show the next marker 18 words later. While aligned, a data word
-equal to the marker is carried in its row like any other.
+``40'hC3_5A_96_0F_E1`` as every 18th word and 17 data words between markers. Up to three words of skew between lanes, at
+unrelated lane phases, are absorbed with no lost or repeated word. Data words may take any value, the marker's included.
+After a reset or a relock the lanes start confirming at the first marker that all four present while the earliest lane
+leads the latest by up to 5.9 words, which covers the skew and one word of phase wander either way in each lane, because
+a marker that waits at a lane head is dropped only once another lane has popped more than five words past it or six
+words wait behind it. The lanes are aligned when all four show the next marker 18 words later. While aligned, a data
+word equal to the marker is carried in its row like any other.
 
 The data stream is the sequence of rows after the alignment markers, one word from each lane, where row bit 40L + i is
-bit i of lane L. Stream index 0 is bit 0 of the first row after the markers at which the lanes were aligned. Markers are not
-part of the stream. Draining starts at the first frame-phase-0 cycle at which the reservoir holds 640 bits. From then on
-every cycle takes the oldest 12 bits (frame phases 0 to 3) or 4 bits (phase 4) of the stream, bit 0 of them being the
-oldest, whether the lanes are the selected source or not. When fewer bits are stored than the cycle needs, the cycle
-gets zero bits, removes none and counts an underrun. Before draining starts the lane bits are zero and nothing is
+bit i of lane L. Stream index 0 is bit 0 of the first row after the markers at which the lanes were aligned. Markers are
+not part of the stream. Draining starts at the first frame-phase-0 cycle at which the reservoir holds 640 bits. From
+then on every cycle takes the oldest 12 bits (frame phases 0 to 3) or 4 bits (phase 4) of the stream, bit 0 of them
+being the oldest, whether the lanes are the selected source or not. When fewer bits are stored than the cycle needs, the
+cycle gets zero bits, removes none and counts an underrun. Before draining starts the lane bits are zero and nothing is
 counted.
 
 A word that finds the buffer full is dropped. A lane cycle with ``lane_valid_N`` low after the first valid word since
@@ -203,11 +203,13 @@ the write side left reset is also a loss. The next stored word carries a loss fl
 word is popped, aligned or not. It returns confirming or aligned lanes to the unaligned state, which counts a relock
 if they were aligned.
 
-A marker that the PCS leaves out without a gap moves that lane's later words one word earlier for good, which takes
-one word of the lead budget. The lanes relock at the marker position and align again at a later marker. A lane clock
-that stops without its lane reset loses the words of the stop without a loss flag. Until the next marker position
-relocks the lanes, up to 17 rows then join words of different stream positions, and RELOCK is the only count of it,
-unless the stop was long enough for the other lanes to drop words. A lane reset that covers the stop avoids this.
+A marker that the PCS leaves out without a gap moves that lane's later words one word earlier for good, which takes one
+word of the lead budget. The lanes relock at the marker position and align again at a later marker, as long as the
+earliest lane then leads by less than six words, so a marker left out in the earliest lane at a lead of five words can
+leave the lanes unaligned until wander brings the lead back under that. A lane clock that stops without its lane reset
+loses the words of the stop without a loss flag. Until the next marker position relocks the lanes, up to 17 rows then
+join words of different stream positions, and RELOCK is the only count of it, unless the stop was long enough for the
+other lanes to drop words. A lane reset asserted before the clock stops avoids this.
 
 
 Merge interface
@@ -446,12 +448,12 @@ underrun cycle drains none. The testbench takes the frame phase of every cycle f
 position from SEG_BITPOS.
 
 DISCARD counts the words popped without being used: heads that are not markers while the lanes are unaligned, markers
-that expired after more than five pops of another lane or in the flush that follows a lane buffer seen full, every
-head of a lane out of reset from another lane's read-side reset until that lane's first word after the reset, the
-rows popped while the lanes confirm an alignment (four words a row), and the heads dropped at a lock error while
-confirming or aligned (every head at a row position except markers with the loss flag, every head at the marker position).
-Markers popped together to start confirming or to align are not counted, nor are the words that a lane or core reset
-clears from a lane buffer.
+that expired after more than five pops of another lane, with six words behind them or in the flush that follows a lane
+buffer seen full, every head of a lane out of reset from another lane's read-side reset until that lane's first word
+after the reset, the rows popped while the lanes confirm an alignment (four words a row), and the heads dropped at a
+lock error while confirming or aligned (every head at a row position except markers with the loss flag, every head at
+the marker position). Markers popped together to start confirming or to align are not counted, nor are the words that a
+lane or core reset clears from a lane buffer.
 
 A write of any value to any counter address (0x0020, 0x0024, 0x0028, 0x0030 to 0x003C) clears all seven counters
 together and answers OKAY. Core reset also clears them. Every counter counts an event one ``clk_core`` cycle after it

@@ -240,19 +240,19 @@ position. Elsewhere it is data.
 - While unaligned, every head word that is present and is not a marker is popped and counted in DISCARD. When all four
   heads are markers, they are popped together, and the lanes start confirming at row 0. A marker that carries the loss
   flag counts in LOSS_N and starts a confirmation like any other, but at the marker position it is a lock error.
-- While unaligned, a marker waiting at a head expires once any other lane has popped more than five words since the
-  marker reached the head, or once the core sees six words behind it in its own lane. It is then popped and counted
+- While unaligned, a marker waiting at a head expires in the cycle after any other lane has popped its sixth word since
+  the marker reached the head, or once the core sees six words behind it in its own lane. It is then popped and counted
   in DISCARD, even in a cycle in which all four heads are markers. Without this, a lane that missed a marker (a lane
-  reset, a stopped lane clock, a marker left out by the PCS) would lock one marker period away from the others, and
-  the lane behind a waiting marker could fill.
-- While unaligned, from the cycle after the core sees any lane buffer full (eight words behind its head) until a cycle
-  in which no lane has a head word, every waiting marker expires at once. The write side sees the freed entries two
-  lane cycles late, so each such backlog flush drops one or two words in every lane that filled, and LOSS_N counts
-  them. While one lane clock is stopped the other lanes fill at every marker.
+  reset, a stopped lane clock, a marker left out by the PCS) would lock one marker period away from the others, and the
+  lane behind a waiting marker could fill.
+- From the cycle after the core sees any lane buffer full (eight words behind its head), in any state, until a cycle
+  in which no lane has a head word, every marker that waits while unaligned expires at once, since the markers that
+  come out of such a backlog are older than their wait at the head shows. A buffer fills only while a lane that
+  sends no words holds the rows back.
 - From the read-side reset of any lane, by a lane or core reset, until that lane's first word after the reset reaches
-  its head, every present head is popped and counted, markers included, so that no lane waits at a marker that the
-  reset lane will never show. A lane whose clock is stopped leaves write-side reset only after two edges of its own
-  clock, which can be long after its read side is released.
+  its head, every present head is popped and counted, markers included, so that no lane waits at a marker that the reset
+  lane will never show. That first word is not popped by the drain. A lane whose clock is stopped leaves write-side
+  reset only after two edges of its own clock, which can be long after its read side is released.
 - While confirming, when all four lanes have a head word, one word is popped from each lane and counted in DISCARD.
   After 17 such rows the four heads must be markers. They are then popped together, and the lanes are aligned at
   row 0.
@@ -881,19 +881,19 @@ the bench and measures the latency of each load.
        drain restarts, with RELOCK and LOSS at zero
    * - ``test=lane_skew``
      - lane 3 behind lane 0 by 4.5 words (``+skew_words`` sets another value), confirming from the first marker at
-       power-on, after a lane reset and after a relock, then four wander cases (``+wander`` picks one): lane clocks locked to
-       ``clk_core``, the lanes one word early when the drain starts and drifting at 100 ppm to one word late, with row 3
-       at the edges of the frame positions where a three-row start fill underruns, every output cycle against the model
-       and every counter at zero, and last the lanes held at a lead of exactly five words (the earliest lane one word
-       early and the latest one word late), not aligned after the first marker and aligned at the next, at power-on,
-       after a reset of each lane and after a relock, with the marker period coded into the lane data and DISCARD
-       checked exactly, then 18 cases of lanes aligning at leads of 0 to 5 words with one lane's data word 1 to 12
-       words before the first common marker equal to the marker, at power-on and after a relock, each checked every
+       power-on, after a lane reset and after a relock, then four wander cases (``+wander`` picks one): lane clocks
+       locked to ``clk_core``, the lanes one word early when the drain starts and drifting at 100 ppm to one word late,
+       with row 3 at the edges of the frame positions where a three-row start fill underruns, every output cycle against
+       the model and every counter at zero, and last the lanes held at a lead of exactly five words (the earliest lane
+       one word early and the latest one word late), not aligned after the first marker and aligned at the next, at
+       power-on, after a reset of each lane and after a relock, with the marker period coded into the lane data and
+       DISCARD checked exactly, then 18 cases of lanes aligning at leads of 0 to 5 words with one lane's data word 1 to
+       12 words before the first common marker equal to the marker, at power-on and after a relock, each checked every
        cycle against the model, with UNDERRUN and LOSS at zero, RELOCK exact, the lanes aligned at most two marker
-       periods late and DISCARD exact for the delay (``+case`` picks one), and last data words equal to the marker
-       while a lane segment runs, at every row position 1 to 17 over the four lanes, two lanes in one row, two in a
-       row in one lane and one each side of a marker, with every output cycle against the model and RELOCK,
-       UNDERRUN, DISCARD and LOSS at zero
+       periods late and DISCARD exact for the delay (``+case`` picks one), and last data words equal to the marker while
+       a lane segment runs, at every row position 1 to 17 over the four lanes, two lanes in one row, two in a row in one
+       lane and one each side of a marker, with every output cycle against the model and RELOCK, UNDERRUN, DISCARD and
+       LOSS at zero
    * - ``test=lane_stop``
      - 256 cases of a lane clock stopped without its reset (W6), other lanes stopped together, a lane reset while
        another lane is stopped (W7) and a marker left out on the trailing lane at a lead of at least two words (LOSS
@@ -908,8 +908,8 @@ the bench and measures the latency of each load.
 On the current RTL every run passes, every drain starts in the first frame-phase-0 cycle after the fourth row of its
 marker period is stored, and the bench reports ``words_per_kcycle`` 1000 and ``segment_latency_cycles`` 17.
 
-signoff's mutant check catches 28 of 30 drawn mutants over all modules, with one more proved equivalent, and 18 of 20
-in control logic. Four survive, and no test that follows this specification can catch them:
+signoff's mutant check catches 29 of 30 drawn mutants over all modules, with one more proved equivalent, and 18 of 20
+in control logic. Three survive, and no test that follows this specification can catch them:
 
 - ``marker8_valid`` forced high in the pulse shaper. The load bit never rises without valid, and every later use of
   valid is combined with load, so no output changes.
@@ -917,8 +917,10 @@ in control logic. Four survive, and no test that follows this specification can 
   registers document states.
 - the load-in-flight count of the merge port never falling. It only keeps the pipeline clock gate open while the engine
   is stopped, which changes power and no output.
-- the test enable of every clock gate held low. It matters only with ``scan_en`` high, when the scan chains that the
-  layout adds are shifted, and ``make check-scan`` shifts every chain of the final netlist.
+
+Earlier draws also took the test enable of every clock gate held low, which survives as well. It matters only with
+``scan_en`` high, when the scan chains that the layout adds are shifted, and ``make check-scan`` shifts every chain of
+the final netlist.
 
 Our own checks cover what ``signoff`` does not measure:
 
