@@ -8,13 +8,11 @@ ten SRAM macros. Lanes enter on the west edge, merge samples leave on the east e
 ports, registers and their timing at the ports are given in the TXDSP ports and registers document, and the
 architecture in the TXDSP specification.
 
-The block is release 1.3. Its RTL is release 1.2's with the marker expiry after five pops and the relock at the marker
-position that pops every head (M1 and K1 of the design review), both in fb3088c. Run F12 built it with ``make
-signoff`` from synthesis, and run F13 ran the ECO stage again on F12's routed block with the hold guard of 45e7ec8.
-F13's sign-off run SO21 ended in SIGNOFF PASS with every own check passing, and the release run of release 1.3, F14 at
-commit 2fea653 from a clean checkout on F13's build, repeated it figure for figure in SO22
-(``runs/r14_release13.rst``). The block is signed off. Every figure below names the run that made it. The items that
-stay open are listed at the end.
+The block is release 1.4. Its RTL is release 1.3's with the alignment confirmed at a second marker, marker-valued
+lane data carried as data and a waiting marker that also expires six words deep (K9 and A6 of the design review), in
+791b5fa. Run F15 built it from synthesis, and its sign-off run SO23, ``make signoff`` at 46f218d on F15's build,
+ended in SIGNOFF PASS with every own check passing (``runs/r15_release14.rst``). The block is signed off. Every
+figure below names the run that made it. The items that stay open are listed at the end.
 
 
 Pin map
@@ -22,7 +20,7 @@ Pin map
 
 Pins sit on the die boundary, on M4 on the west and east edges and on M5 on the north and south edges. Each pin is
 0.096 x 0.024 um, placed on a 0.048 um grid. Positions below are pin centers in um from the die's lower left
-corner, read from the final DEF of run F13. The floorplan spreads each group evenly over its stretch of edge.
+corner, read from the final DEF of run F15. The floorplan spreads each group evenly over its stretch of edge.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +63,7 @@ of the east edge. ``lane_rclk_N`` sits in the middle of its own lane's data pins
 
 The block routes signals on M1 to M7 and builds its grid up to M7. M8 and M9 carry a mesh that stands for the chip grid
 over the block. The supply pins are the M9 straps of that mesh, 1.6 um wide on a 5.4 um pitch per net and running
-north to south (F13):
+north to south (F15):
 
 - ``VDD`` at x = 7.86 + 5.4k for k = 0 to 27 (7.86 to 153.66), from y = 2.151 to 129.609,
 - ``VSS`` at x = 5.16 + 5.4k for k = 0 to 27 (5.16 to 150.96), from y = 2.151 to 130.160, 2.7 um west of each
@@ -100,35 +98,35 @@ to each other, and the block crosses them itself.
      - value
      - run
    * - ``clk_core`` register arrival, mean (min to max)
-     - 344.1 ps (322.5 to 376.1 ps), 6013 registers
-     - F13
+     - 342.6 ps (312.3 to 368.3 ps), 6018 registers
+     - F15
    * - ``clk_core`` register spread
-     - 53.6 ps
-     - F13
+     - 56.0 ps
+     - F15
    * - ``clk_core`` latest clock pin and spread with ``clk_cfg`` and the macros, targets 420 ps and 80 ps
-     - 376.1 ps and 53.6 ps
-     - F13 (``make check-clocks``)
+     - 368.3 ps and 56.0 ps
+     - F15 (``make check-clocks``)
    * - ``clk_core`` register arrival, mean, as sign-off measures it
-     - 321.7 ps at SS, 238.0 ps at TT, 190.3 ps at FF
-     - SO21
+     - 320.3 ps at SS, 237.0 ps at TT, 189.5 ps at FF
+     - SO23
    * - ``clk_core`` port registers, largest offset from the mean (limit 47.1 ps)
-     - 31.0 ps at SS, 26.7 ps at TT, 24.7 ps at FF
-     - SO21
+     - 19.0 ps at SS, 15.8 ps at TT, 14.8 ps at FF
+     - SO23
    * - ``clk_cfg`` register arrival, mean
-     - 343.9 ps (flow), 321.3 ps (sign-off)
-     - F13, SO21
+     - 344.2 ps (flow), 321.6 ps (sign-off)
+     - F15, SO23
    * - ``clk_cfg`` mean against ``clk_core`` mean, limit 40 ps
-     - -0.2 ps at SS, +0.7 ps at FF
-     - F13 (``make check-clocks``)
+     - +1.6 ps at SS, +0.7 ps at FF
+     - F15 (``make check-clocks``)
    * - lane clock register arrival, mean, lanes 0 to 3
-     - 147.0, 147.9, 152.6 and 157.0 ps
-     - F13
+     - 150.2, 147.6, 156.9 and 159.1 ps
+     - F15
    * - lane clock register arrival, latest and spread, targets 350 ps and 80 ps
-     - 161.6 ps and 29.1 ps (lane 3)
-     - F13
+     - 164.8 ps and 32.4 ps (lane 3)
+     - F15
    * - lane clock register arrival, mean, as sign-off measures it
-     - 135.8, 136.6, 141.1 and 145.3 ps
-     - SO21
+     - 138.8, 136.4, 145.2 and 147.2 ps
+     - SO23
 
 The flow's figures come from its final clock report with its own extraction, and the sign-off figures from signoff's
 ``clocks`` check, which extracts again per corner. The two differ by 10 to 25 ps. Each macro clock pin has a buffer of
@@ -184,7 +182,7 @@ input or output delay of the ``func`` constraints, the inside part is the rest o
 
 The merge unit receives ``merge_valid`` and ``merge_sample`` straight from register 17, which stands beside the east
 pins. The constraints require them to settle within 329.4 ps of the block's mean ``clk_core`` arrival at SS, with 5%
-OCV and 28 ps of setup uncertainty counted inside the block, and setup passes at SS in SO21. The merge unit
+OCV and 28 ps of setup uncertainty counted inside the block, and setup passes at SS in SO23. The merge unit
 therefore has 611.8 ps for the wire and its own setup. The outputs do not change before the mean arrival, so the merge
 unit's hold margin must come from its own side. ``merge_sample`` is zero whenever ``merge_valid`` is low.
 ``merge_seg_start`` must arrive at the pin within 611.8 ps of the same mean arrival, and it is captured by register 1
@@ -203,7 +201,7 @@ Test mode
 ``clk_core``, it stops the divider from being reset, and it makes every reset come straight from its port, with the
 lane write sides cleared directly by ``lane_rst_n_N``. ``scan_en`` is the shift enable of all 12 chains and the test
 enable of every clock gate but the ``clk_cfg`` gate. Every clock shifts at 5 ns from its own port. The flops with an
-asynchronous reset (reset synchronizers, lane pointers and the lane lock state, 164 flops in F13) are in no chain.
+asynchronous reset (reset synchronizers, lane pointers and the lane lock state, 165 flops in F15) are in no chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -216,19 +214,19 @@ asynchronous reset (reset synchronizers, lane pointers and the lane lock state, 
    * - 0 to 3
      - ``lane_rclk_0`` to ``lane_rclk_3``, one each
      - 338
-     - F13
-   * - 4, 6, 8, 9, 11
-     - ``clk_core`` and ``clk_cfg``
-     - 803
-     - F13
-   * - 5, 7, 10
+     - F15
+   * - 4 to 7, 9 to 11
      - ``clk_core`` and ``clk_cfg``
      - 804
-     - F13
+     - F15
+   * - 8
+     - ``clk_core`` and ``clk_cfg``
+     - 803
+     - F15
 
-The chain lengths were traced through the scan inputs of the final netlist of F13, 7779 flops in all, and ``make
+The chain lengths were traced through the scan inputs of the final netlist of F15, 7783 flops in all, and ``make
 check-scan`` shifted every chain intact on that netlist. The longest chain takes 804 shift cycles, 4.02 us per load at
-5 ns. Test-mode timing passes at every corner in SO21: setup +151.4 ps at SS, hold +5.1 ps at FF and removal +12.6 ps
+5 ns. Test-mode timing passes at every corner in SO23: setup +99.1 ps at SS, hold +5.1 ps at FF and removal +6.9 ps
 at FF, the worst of the three corners.
 
 
@@ -307,10 +305,11 @@ We expect the chip to bring the block up as follows:
   while the engine is stopped, then the shadow set, and arms COMMIT with run = 1. The first segment start that finds
   the COMMIT ready loads it.
 
-A core reset alone keeps the shadow set, COMMIT and the macro contents, and drops ``merge_valid``. A configuration
-reset alone leaves the datapath running and clears the shadow set and COMMIT once no load is in flight. A lane reset
-makes all four lanes realign, so one lane's reset interrupts the lane source of that engine for a marker period or
-more. In test mode the resets bypass their synchronizers and come straight from the ports.
+A core reset alone keeps the shadow set, COMMIT and the macro contents, and drops ``merge_valid``. A configuration reset
+alone leaves the datapath running and clears the shadow set and COMMIT once no load is in flight. A lane reset makes all
+four lanes realign, and they confirm the alignment at a second marker, so one lane's reset interrupts the lane source of
+that engine for two marker periods or more. In test mode the resets bypass their synchronizers and come straight from
+the ports.
 
 
 Power plan
@@ -331,7 +330,7 @@ sign-off configuration (mode ``func``) were written by the flow from the floorpl
   8 um south of the group's center.
 - Each bump is moved across onto the nearest M9 strap of its own net, as the bump map would be drawn, and fed at the
   center and both edges of a 16 um pad along each strap under the pad. The M8 and M9 straps stand at a 5.4 um pitch,
-  so a pad covers three straps of its net, which gives 11 bumps and 99 feed points per net (run SO21).
+  so a pad covers three straps of its net, which gives 11 bumps and 99 feed points per net (run SO23).
 
 .. list-table:: Bump centers as fed in sign-off (um)
    :header-rows: 1
@@ -355,17 +354,17 @@ sign-off configuration (mode ``func``) were written by the flow from the floorpl
      - value
      - run
    * - power at TT, ``test=workload``, mode ``func``
-     - 56.3 mW (about 1.80 W for 32 engines)
-     - SO21
+     - 56.2 mW (about 1.80 W for 32 engines)
+     - SO23
    * - of which macro power
      - 39.0 mW
-     - SO21
+     - SO23
    * - static drop on ``VDD``, limit 3%
      - 1.81% (12.7 mV), at predistorter table 3
-     - SO21
+     - SO23
    * - static drop on ``VSS``, limit 3%
      - 1.78% (12.4 mV), at predistorter table 4
-     - SO21
+     - SO23
 
 The drop is counted from the bumps, so the block takes about 60% of the 3% and leaves about 1.2% to the chip grid
 above the bumps, on both rails. With an earlier 21.6 um pitch of M8 and M9 the predistorter column read 4.70% on
@@ -381,10 +380,10 @@ is an estimate:
 
 - Setup and hold at SS and FF. The macros carry 10% OCV instead of 5%, 240 ps clock to output and 55 ps setup, and
   their inputs need about 50 ps of hold.
-- The clock figures with the macros counted, such as the 376.1 ps latest ``clk_core`` pin and the 53.6 ps spread of F13.
+- The clock figures with the macros counted, such as the 368.3 ps latest ``clk_core`` pin and the 56.0 ps spread of F15.
 - Power. The Liberty views give each macro about 3.0 mW at TT whatever its size, 30.0 mW for the ten, and the sign-off
   macro power table adds 3.0, 1.2 and 0.6 mW per macro, 9.0 mW in all. The two together make the 39.0 mW of macro
-  power in run SO21.
+  power in run SO23.
 - The static drop, which rests on that macro power.
 
 The specification's grid derivation uses the 24.0 mW that the Liberty views give the eight predistorter macros at TT.
@@ -419,11 +418,12 @@ loads one mode at one corner, so that no fast view carries the slow corner's clo
      - timing models for ``func`` at SS, TT and FF and ``shift`` at SS and FF, each with an early file for
        ``read_liberty -min``, written without a driving cell on the clock ports
 
-The models were compared with the flat block's timing at the same corner (``make check-model``, run V6 on F13's
-database). ``func`` and ``shift`` pass at TT and FF and fail at SS, where the AXI inputs read 29.2 ps pessimistic for
+The models were compared with the flat block's timing at the same corner (``make check-model``, run V7 on F15's
+database). ``func`` and ``shift`` pass at TT and FF and fail at SS, where the AXI inputs read 29.5 ps pessimistic for
 hold against the 28 ps that the check allows. The merge port arcs and the AXI outputs agree within 3.3 ps at every
-corner. The AXI inputs read up to 29.2 ps pessimistic for hold and 22.7 ps for setup at SS, where the flat block reads
-their hold at +32.9 ps and the model at +3.7 ps (at FF +11.3 and -6.3 ps), because the flat block credits them the clock path they share with the
+corner. The AXI inputs read up to 29.5 ps pessimistic for hold and 22.9 ps for setup at SS, where the flat block reads
+their hold at +40.9 ps and the model at +11.4 ps (at FF +15.1 and -2.6 ps), because the flat block credits them the
+clock path they share with the
 ``clk_cfg`` gate, which a register outside the block does not share. The models relate the AXI arcs to ``clk_core``,
 since the timer cannot write arcs against a clock generated inside the block, so the top must time them against its
 own ``clk_cfg`` edge. The reset ports have no arcs in the models. The models rest on the typical-only SRAM views like
@@ -433,24 +433,22 @@ every other figure.
 Open items
 ----------
 
-These are the open items after sign-off run SO21, which ended in SIGNOFF PASS.
+These are the open items after sign-off run SO23, which ended in SIGNOFF PASS.
 
-- A lane data word equal to the alignment marker at a row position relocks aligned lanes (K9 of the design review,
-  high). With uniform lane data that is about once an hour for each engine, and in the review's model the lanes could
-  then align on the false marker and drain up to four wrong rows before the next relock. Lane data that never contains
-  the marker pattern avoids it.
-- A lane clock that stops while the lanes are aligned, or two lane words lost in a row, is caught only at the next
-  marker (K4 and K8). Cover every stop with the lane's reset, as set out under Reset sequencing.
-- After a missed marker a waiting lane can drop words that would be discarded anyway, and LOSS then counts in a lane
-  whose PCS lost nothing (K6 and K7). Read LOSS together with RELOCK when a marker goes missing.
-- The timing models read the AXI input hold 29.2 ps pessimistic at SS, 1.2 ps over the 28 ps that ``make
-  check-model`` allows, so that check fails at SS in both modes (V6). A top that times the block by its model reads
-  those inputs' hold at -6.3 ps at FF where the flat block has +11.3 ps. Flat timing of the top with the block's
+- A lane clock that stops while the lanes are aligned is caught only at the next marker position, after up to 17 rows
+  that join words of different stream positions (K4 of the design review). Two lane words lost in a row at a lead of
+  about five words can make the earliest lane drop a word as well, and LOSS then counts in a lane whose PCS lost
+  nothing (K8). Cover every stop with the lane's reset, asserted before the clock stops, as set out under Reset
+  sequencing.
+- A marker that the PCS leaves out without a gap in the earliest lane at a lead of about five words leaves the lanes
+  unaligned until wander brings the lead under six words (C9 of the design review).
+- The timing models read the AXI input hold 29.5 ps pessimistic at SS, 1.5 ps over the 28 ps that ``make
+  check-model`` allows, so that check fails at SS in both modes (V7). A top that times the block by its model reads
+  those inputs' hold at -2.6 ps at FF where the flat block has +15.1 ps. Flat timing of the top with the block's
   netlist and SPEF does not carry that pessimism.
-- Setup in ``func`` at SS (+3.1 ps) is met with little to spare (SO21). Hold at FF is +5.1 ps, the margin that the
-  ECO stage keeps for flat timing at the top.
-- In F13 the ECO stage repaired hold at FF in both modes with 6 buffers. Its route stage routed the 10 nets that the
-  repairs left without wires and 7 held nets over changed cells, and kept every other wire. The rounds are not
-  repeated on that routed result, which sign-off alone judges.
-- Four mutants survive in SO21, and none changes an output that the specification fixes (its Verification
+- Hold at FF is +5.1 ps in both modes (SO23), the margin that the ECO stage keeps for flat timing at the top.
+- In F15 the ECO stage repaired hold at FF in ``func`` with one buffer. Its route stage routed the 2 nets that the
+  repair left without wires and kept every other wire. The rounds are not repeated on that routed result, which
+  sign-off alone judges.
+- Three mutants survive in SO23, and none changes an output that the specification fixes (its Verification
   section).

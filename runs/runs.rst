@@ -676,6 +676,44 @@ that rest on the fakeram models are estimates.
      -
      -
      - ``bash .ci/run`` passed (9.3 minutes, alone on the machine)
+   * - F15
+     - 791b5fa
+     - make final THREADS=8 on an empty build folder, every stage from synthesis (alignment confirmed at a second
+       marker, marker-valued data, six-word expiry)
+     - +13.8
+     - 0
+     - +5.1
+     - 0
+     - 0 router violations in 38 minutes (21.1 GB peak); the ECO rounds added one hold buffer and routed 2 nets
+     - 73 minutes to GDS; global route read setup +1.3 ps and hold +3.6 ps after its repair
+   * - P19
+     - 791b5fa
+     - placement, fresh clone of 46f218d, empty HOME, new build folder removed at the end
+     -
+     -
+     -
+     -
+     -
+     - ``bash .ci/run`` passed (13 minutes, beside F15)
+   * - SO23
+     - 791b5fa
+     - make signoff at 46f218d on a copy of F15's build, --record; no stage ran again
+     - +13.8
+     - 0
+     - +5.1
+     - 0
+     - drc pass
+     - SIGNOFF PASS, 28 checks pass, figures recorded; every own check passes; 28 minutes
+   * - V7
+     - 791b5fa
+     - make views and make check-model at 46f218d on a copy of F15's build
+     -
+     -
+     -
+     -
+     -
+     - views written; model check passes at TT and FF and fails at SS in both modes, the AXI input hold 29.5 ps
+       pessimistic against the 28 ps allowed
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
 P7 to E1 ran the flow of 302e076 with the fill stage and the test-mode constraints of db4e7e3 (the routed stages
@@ -708,6 +746,8 @@ Records of the runs that decided something:
   full run F8 and the ECO stage's failures there, F9 (SO18), and the release run.
 - ``r14_release13.rst``: release 1.3, the marker expiry and the relock at the marker position (M1, K1) with their
   bench cases, the runs F11 to F13 (SO20, SO21) and the hold guard of the ECO stage.
+- ``r15_release14.rst``: release 1.4, the alignment confirmed at a second marker for lane data equal to the marker
+  (K9), its reviews and bench cases, the run F15 with sign-off run SO23, the views V7 and CI P19.
 
 ``txdsp_place.png`` is drawn by ``flow/lib/layout_image.py`` from a placed DEF of the P rows at 700 pixels, and
-``txdsp_route.png`` from the final DEF of F13, without the fill cells.
+``txdsp_route.png`` from the final DEF of F15, without the fill cells.

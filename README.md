@@ -7,45 +7,42 @@ through interpolated tables, and hands two 8-bit samples per dimension per cycle
 as one level, `txdsp`, in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with ten SRAM macros and the modes `func` and
 `shift`. The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Final block of release 1.3 (run F13), fill cells not drawn](runs/txdsp_route.png)
+![Final block of release 1.4 (run F15), fill cells not drawn](runs/txdsp_route.png)
 
-The block is **signed off** and released as release 1.3, commit 2fea653 (tag `v1.3`). Its release run F14, `make
-signoff THREADS=8 SIGNOFF_FLAGS="-j 8 --record"` in a fresh clone of that commit on a copy of run F13's build folder,
-ended in SIGNOFF PASS (sign-off run SO22) with every check of `signoff run` passed or not applicable in both modes at
-SS, TT and FF, every own check of `make signoff` passing, the recorded figures unchanged, and `signoff/pending` empty.
-No stage of the flow ran again there. F12 built every stage from synthesis with the release RTL, and F13 ran its ECO
-stage again with the hold guard of 45e7ec8 (SO21, SIGNOFF PASS). `signoff run --release` on F14's build ended in
-SIGNOFF PASS with 29 passed (R5). The hand-off views' `make check-model` fails at SS by 1.2 ps (see Open). The commits
-after the release add the release run's records to `runs/`, this README and the integration notes, and change no RTL,
-bench, constraint or flow file.
+The block is **signed off** as release 1.4, this commit (tag `v1.4`). Its sign-off run SO23, `make signoff THREADS=8
+SIGNOFF_FLAGS="-j 8 --record"` in a fresh clone of 46f218d on a copy of run F15's build folder, ended in SIGNOFF PASS
+with every check of `signoff run` passed or not applicable in both modes at SS, TT and FF, every own check of `make
+signoff` passing, the figures recorded and `signoff/pending` empty. F15 built every stage from synthesis with the RTL
+of 791b5fa, which fixes K9 (a lane data word equal to the alignment marker). The hand-off views' `make check-model`
+fails at SS by 1.5 ps (see Open). The release commit changes only documents and run records against 46f218d.
 
 ## Targets and results
 
-Figures from sign-off run SO21 on the final database of run F13, which the release run F14 (SO22) repeated figure for
-figure, unless the row names another source (records in `runs/`). Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
+Figures from sign-off run SO23 on the final database of run F15, unless the row names another source (records in
+`runs/`). Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, both modes, SS with 5% OCV | slack >= 0 at 0.941 ns | +3.1 ps in `func`, +151.4 ps in `shift` | signoff SO21 |
-| hold, both modes, SS, TT and FF | slack >= 0 | +5.1 ps at FF, +11.9 ps at TT, +18.2 ps at SS, in both modes | signoff SO21 |
-| removal, both modes | slack >= 0 | `func` +23.9 ps (FF); `shift` +20.8 ps SS, +17.9 ps TT, +12.6 ps FF | signoff SO21 |
-| signal slew | Liberty limits, 320 ps | 243.3 ps at SS, 232.1 ps at TT, 243.2 ps at FF | signoff SO21 |
-| `clk_core` skew and insertion, with `clk_cfg` and the macros | 80 ps, 420 ps | 53.6 ps and 376.1 ps at SS | `make check-clocks`, F13 |
-| `clk_cfg` leaf mean against `clk_core` | within 40 ps in both modes | -0.2 ps at SS, +0.7 ps at FF, in `func` and `shift` | `make check-clocks`, F13 |
-| lane clock skew and insertion | 80 ps, 350 ps | 29.1 ps and 161.6 ps, worst lane | `make check-clocks`, F13 |
-| clock pin slew at TT | 60 ps | 50.2 ps | signoff SO21 |
-| port register skew, `clk_core` in `func` | 47.1 ps | 31.0 ps at SS | signoff SO21 |
-| Gray pointer buses | 200 ps spread, 600 ps launch to first synchronizer | 10.0 ps and 107.2 ps, worst bus | `make check-gray`, F13 |
-| clock trunk on M5 to M7 | the trunk | 92.7% of the trunk wire | `scripts/report_clock_layers.py`, F13 |
+| setup, both modes, SS with 5% OCV | slack >= 0 at 0.941 ns | +13.8 ps in `func`, +99.1 ps in `shift` | signoff SO23 |
+| hold, both modes, SS, TT and FF | slack >= 0 | +5.1 ps at FF, +10.1 ps at TT, +12.3 ps at SS, in both modes | signoff SO23 |
+| removal, both modes | slack >= 0 | `func` +32.4 ps (FF); `shift` +13.3 ps SS, +7.4 ps TT, +6.9 ps FF | signoff SO23 |
+| signal slew | Liberty limits, 320 ps | 267.7 ps at SS, 268.6 ps at TT, 280.3 ps at FF | signoff SO23 |
+| `clk_core` skew and insertion, with `clk_cfg` and the macros | 80 ps, 420 ps | 56.0 ps and 368.3 ps at SS | `make check-clocks`, F15 |
+| `clk_cfg` leaf mean against `clk_core` | within 40 ps in both modes | +1.6 ps at SS, +0.7 ps at FF, in `func` and `shift` | `make check-clocks`, F15 |
+| lane clock skew and insertion | 80 ps, 350 ps | 32.4 ps and 164.8 ps, worst lane | `make check-clocks`, F15 |
+| clock pin slew at TT | 60 ps | 27.9 ps | signoff SO23 |
+| port register skew, `clk_core` in `func` | 47.1 ps | 19.0 ps at SS | signoff SO23 |
+| Gray pointer buses | 200 ps spread, 600 ps launch to first synchronizer | 12.4 ps and 106.9 ps, worst bus | `make check-gray`, F15 |
+| clock trunk on M5 to M7 | the trunk | 91.5% of the trunk wire | `scripts/report_clock_layers.py`, F15 |
 | segment start to first sample | 17 cycles, fixed | 17 for every segment | signoff bench |
 | throughput | one word per cycle | 1000 words per thousand cycles | signoff bench |
-| lane skew and wander | three words, no lost or repeated word | no loss at three words with four unrelated lane phases; aligned at the first marker at a lead of exactly five words; no underrun over a common drift of two words | `test=lanes`, `test=lane_skew` |
-| SLVT share | at most 32% of cells | 0.5% | `make check-vt`, F13 |
-| static IR drop | 3% per rail | 1.81% on VDD, 1.78% on VSS, worst at the predistorter macros | signoff SO21 |
-| die area | 20,720 um2 (outline at RTL freeze) | 20,719 um2 | signoff SO21 |
-| routing | no overflow, no violation | 0 router violations, signoff `routing`, `drc` and `lvs` pass | F12, F13, SO21 |
-| size | about 53,000 cells | 55,585 cells at synthesis (51,314 logic cells), 5% over the plan; 60,560 placed | signoff SO21 |
-| power at TT | | 56.3 mW on the workload | signoff SO21 |
+| lane skew and wander | three words, no lost or repeated word | no loss at three words with four unrelated lane phases; confirming from the first marker at a lead of exactly five words; no underrun over a common drift of two words | `test=lanes`, `test=lane_skew` |
+| SLVT share | at most 32% of cells | 0.5% | `make check-vt`, F15 |
+| static IR drop | 3% per rail | 1.81% on VDD, 1.78% on VSS, worst at the predistorter macros | signoff SO23 |
+| die area | 20,720 um2 (outline at RTL freeze) | 20,719 um2 | signoff SO23 |
+| routing | no overflow, no violation | 0 router violations, signoff `routing`, `drc` and `lvs` pass | F15, SO23 |
+| size | about 53,000 cells | 55,824 cells at synthesis (51,537 logic cells), 5% over the plan; 60,644 placed | signoff SO23 |
+| power at TT | | 56.2 mW on the workload | signoff SO23 |
 
 ## Closed and open
 
@@ -53,11 +50,14 @@ Closed:
 
 - full RTL at size, the reference model and the self-checking bench with 12 runs; signoff's `lock`, `design`,
   `bench`, `coverage` (lines 100%, branches 99.1%), `mutants`, `gatesim` (synthesized and final netlists), `equiv` and
-  `rtl` pass (SO21).
-- M1 and K1 of the design review: the lanes align at the first marker at a lead of exactly five words, and a marker
-  left out by the PCS while the lanes are aligned costs no word in the other lanes. The run for M1 (`test=lane_skew`)
-  fails on release 1.2's RTL, and those for K1 (`test=lane_stop`, `test=lane_errors`) fail on the new expiry alone
-  (5c27da1). All pass now.
+  `rtl` pass (SO23).
+- K9 of the design review: a lane data word equal to the alignment marker is carried in its row while the lanes are
+  aligned, and an alignment taken on one while they align fails its confirmation at the next marker. The runs for it
+  (the marker-valued words at the end of `test=lane_skew`, and `test=lane_errors`) fail on release 1.3's RTL and pass
+  now. K6 and K7, LOSS in a lane whose PCS lost nothing after a missed marker, are fixed with it.
+- M1 and K1: the lanes start at the first marker at a lead of exactly five words, and a marker left out by the PCS
+  while the lanes are aligned costs no word in the other lanes (`test=lane_skew`, `test=lane_stop`,
+  `test=lane_errors`).
 - W6, W7 and W8 of the design review, each with a bench run that fails on release 1.1's RTL and passes now
   (`test=lane_stop`, the wander cases of `test=lane_skew`), and the check that every drain starts where the
   specification puts it.
@@ -66,47 +66,55 @@ Closed:
   again at global route, detailed routing with no violation, the ECO stage, fill, GDS, on the outline frozen at RTL
   freeze. signoff's `structure`, `placement`, `macros`, `grid`, `routing`, `power`, `ir`, `crossings`, `drc`, `lvs`,
   `corners`, `parasitics`, `electrical`, `sdc`, `constrained`, `exceptions`, `clocks`, `slack` and `goals` pass
-  (SO21).
-- the project's own checks: `check-floorplan`, `check-sdc`, `check-xprop`, `check-scan` (all 12 chains, 7,779 flops,
-  on the final netlist), `check-vt`, `check-clocks` and `check-gray` pass on F12 and F13; each was seen failing on a
-  bad input.
+  (SO23).
+- the project's own checks: `check-floorplan`, `check-sdc`, `check-xprop`, `check-scan` (all 12 chains, 7,783 flops,
+  on the final netlist), `check-vt`, `check-clocks` and `check-gray` pass on F15; each was seen failing on a bad
+  input.
 - the ECO stage in `make signoff`: four rounds, each in one mode at one corner, repair a setup miss of their own or
   hold under 5 ps, and the route stage routes only the nets they changed, the held nets over new, resized or moved
-  cells and the held nets named in a marker, and keeps every other wire. On F13 the rounds raised hold at FF from
-  +0.7 ps to +5.1 ps with 6 hold buffers, and the route stage routed 17 nets in 1.5 minutes with no marker.
+  cells and the held nets named in a marker, and keeps every other wire. On F15 the rounds raised hold at FF from
+  +4.9 ps to +5.1 ps with one hold buffer, and the route stage routed 2 nets in 0.8 minutes with no marker.
 - the hand-off views by `make views` (LEF, netlists, SPEF, stand-alone SDC per mode and corner, Liberty models),
-  written from F13's database (V6).
+  written from F15's database (V7).
 - the design review's findings with their covering runs in `doc/design_review.rst`, and the integration notes in
   `doc/integration.rst`.
 
 Open:
 
-- K9 of the design review, high: a lane data word equal to the alignment marker at a row position relocks aligned
-  lanes, about once an hour for each engine with uniform lane data, and the lanes can then align on the false marker
-  and drain up to four wrong rows before the next relock (in the review's model). The proposed fix is not made.
-- K4 and K8, medium: a lane clock that stops while the lanes are aligned, or two words lost in a row, is caught only
-  at the next marker. The integration notes tell integrators to cover every stop with the lane's reset. K6 and K7:
-  a waiting lane can drop words that would be discarded anyway after a missed marker, and LOSS then counts in a lane
-  whose PCS lost nothing.
-- setup in `func` at SS stands at +3.1 ps (SO21), met with little to spare. The ECO rounds act on a setup miss only.
-- `make check-model` fails at SS in both modes (V6): the timing models read the AXI input hold 29.2 ps pessimistic,
-  1.2 ps over the 28 ps it allows, because the flat block credits those inputs the clock path that they share with
-  the `clk_cfg` gate. It passes at TT and FF. On release 1.2 the same figure was 28.0 ps (V5).
-- four mutants survive that change no output the specification fixes.
+- K4 and K8 of the design review, medium: a lane clock that stops while the lanes are aligned is caught only at the
+  next marker position, after up to 17 rows of mixed stream positions, and two words lost in a row at a lead of about
+  five words can make the earliest lane drop a word as well. The integration notes tell integrators to cover every
+  stop with the lane's reset. The reviews propose a watchdog on each lane's write pointer, which is not made.
+- C9: a marker that the PCS leaves out without a gap in the earliest lane at a lead of about five words leaves the
+  lanes unaligned until wander brings the lead under six words. No run covers it.
+- `make check-model` fails at SS in both modes (V7): the timing models read the AXI input hold 29.5 ps pessimistic,
+  1.5 ps over the 28 ps it allows, because the flat block credits those inputs the clock path that they share with
+  the `clk_cfg` gate. It passes at TT and FF.
+- three mutants survive that change no output the specification fixes.
 - no bench run moves the lanes from late to early after a drain starts, where rows wait for a reservoir slot, or
-  moves the end lanes apart; the specification derives both. No run covers K6 to K9.
+  moves the end lanes apart; the specification derives both. No bench run covers K6, K7 or C2, which rest on the
+  reviews' models.
+
+## Release 1.4
+
+Release 1.4 fixes K9. The lanes confirm an alignment at the next marker before any row is stored, a head equal to the
+marker at a row position is data while they confirm or are aligned, and a waiting marker also expires once six words
+wait behind it, which the review of the change asked for (C1). The change adds 5 flops, and synthesis gives 223 more
+logic cells (55,834 instances, 10,180.3 um2 with the macros), though ABC restructures the flat netlist and that
+overstates the change. Alignment now comes one marker period later than before. It was reviewed twice from the
+requirements and the changed lane sections, and its bench cases were written from the specification, not from the RTL.
+The block was placed and routed again from synthesis (F15, 73 minutes from synthesis to GDS, 38 of them in detailed
+routing). The run records are in `runs/r15_release14.rst`.
 
 ## Release 1.3
 
 Release 1.3 is commit 2fea653 (tag `v1.3`), **signed off** in its release run F14 (SO22). It fixes M1, where lanes
-with a lead of exactly five words, within the lane budget, never aligned. A marker waiting at a lane head now expires
-after more than five pops of another lane instead of four, and a relock at the marker position pops every head (K1),
-since markers kept there would now wait long enough on top of the lanes' lead to overflow the earliest lane. The
-change costs 16 logic cells at synthesis (55,595 instances, 10,152.2 um2 with the macros). A change this small would
-suit a functional ECO on release 1.2's routed block, but the project has no functional ECO flow, and a new run of the
-unchanged flow from synthesis took 85 minutes on this machine. The block was therefore placed and routed again (F12),
-and the ECO stage, with a hold guard added, ran again on that routed block (F13). The run records are in
-`runs/r14_release13.rst`.
+with a lead of exactly five words, within the lane budget, never aligned. A marker waiting at a lane head expires
+after more than five pops of another lane instead of four, and a relock at the marker position pops every head (K1).
+The block was placed and routed again (F12), and the ECO stage, with a hold guard added, ran again on that routed
+block (F13). The run records are in `runs/r14_release13.rst`. Open in release 1.3: K9 (a lane data word equal to the
+marker relocks aligned lanes and can make them align on it), K4, K6 to K8, setup in `func` at +3.1 ps, the AXI input
+hold of the timing model 1.2 ps over the limit of `make check-model`, and four surviving mutants.
 
 ## Release 1.2
 
@@ -157,12 +165,12 @@ The test command, which `.ci/run` calls:
 It runs signoff's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, floorplan and placement, and
 then the floorplan and constraint checks and `signoff run --early` side by side on the placed database. `.ci/run`
 links `build/` to a new empty folder under `/var/cache` and removes it when it ends, so every CI run builds every
-stage that it checks. In a fresh clone of 6fa687b with an empty HOME it passed in 9.3 minutes alone on the machine
-(P18), and in 10.2 minutes beside a full run at adfad3d (P17).
+stage that it checks. In a fresh clone of 46f218d with an empty HOME it passed in 13 minutes beside the detailed
+routing of F15 (P19).
 
 `make signoff` builds the block to GDS, runs the ECO stage, and then every own check and the full `signoff run`. On
-this machine F12 reached the ECO stage in 56 minutes at eight threads from synthesis, 35 minutes of it in detailed
-routing, and the own checks and the sign-off run took 24 minutes on F12 and on F13. Give it `SIGNOFF_FLAGS="-j 8
+this machine F15 reached the ECO stage in 66 minutes at eight threads from synthesis, 38 minutes of it in detailed
+routing (21.1 GB peak), and the own checks and the sign-off run took 28 minutes on F15. Give it `SIGNOFF_FLAGS="-j 8
 --record"` after a change that moves the main figures. `make views`
 writes the hand-off views into `build/txdsp/views/` and `make check-model` compares the timing models with the flat block. Stage
 targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`. Own checks:
