@@ -167,6 +167,16 @@ P19 is ``bash .ci/run`` in a fresh clone of 46f218d with an empty HOME, beside F
 13 minutes, with ``bench`` 19 of 19, ``coverage`` and ``mutants`` passing and the early sign-off run on the placed
 database passing.
 
+Release run
+-----------
+
+Release 1.4 is commit 8c41ba0 (tag ``v1.4``). Its release run F16 is ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 8
+--record"`` in a fresh clone of that commit on a copy of F15's build folder. No stage ran again, since the release
+commit changes only documents and run records against 46f218d. It took 28 minutes. Every own check passed, and SO24
+ended in SIGNOFF PASS with 28 passed and left ``runs/signoff.csv`` unchanged. R6, ``signoff run --release`` on F16's
+build, ended in SIGNOFF PASS with 29 passed in 18.5 minutes, ``record`` among them. P20 is ``bash .ci/run`` in a fresh
+clone of 8c41ba0 with an empty HOME, beside R6, and it passed in 12.5 minutes.
+
 Not run
 -------
 

@@ -714,6 +714,33 @@ that rest on the fakeram models are estimates.
      -
      - views written; model check passes at TT and FF and fails at SS in both modes, the AXI input hold 29.5 ps
        pessimistic against the 28 ps allowed
+   * - F16, SO24
+     - 791b5fa
+     - release run: make signoff in a fresh clone of 8c41ba0 (release 1.4) on a copy of F15's build, --record
+     - +13.8
+     - 0
+     - +5.1
+     - 0
+     - no stage ran again
+     - SIGNOFF PASS, 28 checks pass, ``runs/signoff.csv`` unchanged; every own check passes; 28 minutes
+   * - R6
+     - 791b5fa
+     - ``signoff run --release`` on F16
+     - +13.8
+     - 0
+     - +5.1
+     - 0
+     - drc pass
+     - SIGNOFF PASS, 29 checks pass, ``record`` within tolerance of ``runs/signoff.csv``; 18.5 minutes
+   * - P20
+     - 791b5fa
+     - placement, fresh clone of 8c41ba0, empty HOME, new build folder removed at the end
+     -
+     -
+     -
+     -
+     -
+     - ``bash .ci/run`` passed (12.5 minutes, beside R6)
 The RTL of P2 and P4 was the working tree of that time, between the named commit and the next one. The flow of
 the placement runs is the one committed in 0d96009 or its working copy, and C1 and G1 ran the stages of 2a501f8.
 P7 to E1 ran the flow of 302e076 with the fill stage and the test-mode constraints of db4e7e3 (the routed stages
@@ -747,7 +774,8 @@ Records of the runs that decided something:
 - ``r14_release13.rst``: release 1.3, the marker expiry and the relock at the marker position (M1, K1) with their
   bench cases, the runs F11 to F13 (SO20, SO21) and the hold guard of the ECO stage.
 - ``r15_release14.rst``: release 1.4, the alignment confirmed at a second marker for lane data equal to the marker
-  (K9), its reviews and bench cases, the run F15 with sign-off run SO23, the views V7 and CI P19.
+  (K9), its reviews and bench cases, the run F15 with sign-off run SO23, the views V7, CI P19 and P20, and the
+  release run F16 (SO24) with R6.
 
 ``txdsp_place.png`` is drawn by ``flow/lib/layout_image.py`` from a placed DEF of the P rows at 700 pixels, and
 ``txdsp_route.png`` from the final DEF of F15, without the fill cells.

@@ -9,17 +9,20 @@ as one level, `txdsp`, in ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C), with ten SRAM
 
 ![Final block of release 1.4 (run F15), fill cells not drawn](runs/txdsp_route.png)
 
-The block is **signed off** as release 1.4, this commit (tag `v1.4`). Its sign-off run SO23, `make signoff THREADS=8
-SIGNOFF_FLAGS="-j 8 --record"` in a fresh clone of 46f218d on a copy of run F15's build folder, ended in SIGNOFF PASS
-with every check of `signoff run` passed or not applicable in both modes at SS, TT and FF, every own check of `make
-signoff` passing, the figures recorded and `signoff/pending` empty. F15 built every stage from synthesis with the RTL
-of 791b5fa, which fixes K9 (a lane data word equal to the alignment marker). The hand-off views' `make check-model`
-fails at SS by 1.5 ps (see Open). The release commit changes only documents and run records against 46f218d.
+The block is **signed off** and released as release 1.4, commit 8c41ba0 (tag `v1.4`). Its release run F16, `make
+signoff THREADS=8 SIGNOFF_FLAGS="-j 8 --record"` in a fresh clone of that commit on a copy of run F15's build folder,
+ended in SIGNOFF PASS (sign-off run SO24) with every check of `signoff run` passed or not applicable in both modes at
+SS, TT and FF, every own check of `make signoff` passing, the recorded figures unchanged, and `signoff/pending` empty.
+No stage of the flow ran again there. F15 built every stage from synthesis with the RTL of 791b5fa, which fixes K9 (a
+lane data word equal to the alignment marker), and SO23 signed it off at 46f218d. `signoff run --release` on F16's
+build ended in SIGNOFF PASS with 29 passed (R6). The hand-off views' `make check-model` fails at SS by 1.5 ps (see
+Open). The commits after the release add the release run's records to `runs/`, this README and the integration notes,
+and change no RTL, bench, constraint or flow file.
 
 ## Targets and results
 
-Figures from sign-off run SO23 on the final database of run F15, unless the row names another source (records in
-`runs/`). Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
+Figures from sign-off run SO23 on the final database of run F15, which the release run F16 (SO24) repeated figure for
+figure, unless the row names another source (records in `runs/`). Timing, power and IR that involve the fakeram macros rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -165,8 +168,8 @@ The test command, which `.ci/run` calls:
 It runs signoff's `lock`, `design`, `bench`, `coverage` and `mutants` checks, synthesis, floorplan and placement, and
 then the floorplan and constraint checks and `signoff run --early` side by side on the placed database. `.ci/run`
 links `build/` to a new empty folder under `/var/cache` and removes it when it ends, so every CI run builds every
-stage that it checks. In a fresh clone of 46f218d with an empty HOME it passed in 13 minutes beside the detailed
-routing of F15 (P19).
+stage that it checks. In a fresh clone of 8c41ba0 with an empty HOME it passed in 12.5 minutes beside the release
+checks (P20), and at 46f218d in 13 minutes beside the detailed routing of F15 (P19).
 
 `make signoff` builds the block to GDS, runs the ECO stage, and then every own check and the full `signoff run`. On
 this machine F15 reached the ECO stage in 66 minutes at eight threads from synthesis, 38 minutes of it in detailed
