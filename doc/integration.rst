@@ -8,12 +8,12 @@ ten SRAM macros. Lanes enter on the west edge, merge samples leave on the east e
 ports, registers and their timing at the ports are given in the TXDSP ports and registers document, and the
 architecture in the TXDSP specification.
 
-The block is release 1.4. Its RTL is release 1.3's with the alignment confirmed at a second marker, marker-valued
-lane data carried as data and a waiting marker that also expires six words deep (K9 and A6 of the design review), in
-791b5fa. Run F15 built it from synthesis, and its sign-off run SO23, ``make signoff`` at 46f218d on F15's build,
-ended in SIGNOFF PASS with every own check passing. The release run of release 1.4, F16 at commit 8c41ba0 from a clean
-checkout on F15's build, repeated it figure for figure in SO24 (``runs/r15_release14.rst``). The block is signed off. Every
-figure below names the run that made it. The items that stay open are listed at the end.
+The block is release 1.4. Its RTL is release 1.3's with the alignment confirmed at a second marker, marker-valued lane
+data carried as data and a waiting marker that also expires six words deep (K9 and A6 of the design review), in 791b5fa.
+Run F15 built it from synthesis, and its sign-off run SO23, ``make signoff`` at 46f218d on F15's build, ended in SIGNOFF
+PASS with every own check passing. The release run of release 1.4, F16 at commit 8c41ba0 from a clean checkout on F15's
+build, repeated it figure for figure in SO24 (``runs/r15_release14.rst``). The block is signed off. Every figure below
+names the run that made it. The items that stay open are listed at the end.
 
 
 Pin map

@@ -32,10 +32,11 @@ K8 and a left-out marker beyond the lead budget, which stay open or are stated (
 Bench
 -----
 
-The bench was brought in line with the new rules and extended from the specification, not from the RTL. Power-on DISCARD went from 44 to 112 (68 confirming words), every alignment one marker period later, and
-DISCARD after a left-out marker from 71 to 139. ``test=lane_skew`` now ends with 18 placed cases of a marker-valued
-word 1 to 12 words before the first common marker, at power-on and after a relock, and with marker values at every
-row position 1 to 17 while a lane segment runs. Each is checked every cycle against the model, with DISCARD exact.
+The bench was brought in line with the new rules and extended from the specification, not from the RTL. Power-on DISCARD
+went from 44 to 112 (68 confirming words), every alignment one marker period later, and DISCARD after a left-out marker
+from 71 to 139. ``test=lane_skew`` now ends with 18 placed cases of a marker-valued word 1 to 12 words before the first
+common marker, at power-on and after a relock, and with marker values at every row position 1 to 17 while a lane segment
+runs. Each is checked every cycle against the model, with DISCARD exact.
 
 .. list-table::
    :header-rows: 1
